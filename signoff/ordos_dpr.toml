@@ -1,10 +1,14 @@
 include = "signoff/ordos_dpr.limits.toml"
 design = "design.json"
 
+# The build folder can be moved with -D build=FOLDER, to judge a second layout beside the main one.
+[vars]
+build = "build/ordos_dpr"
+
 [files]
-synth = "build/ordos_dpr/synth.v"
-odb = "build/ordos_dpr/final.odb"
-gds = "build/ordos_dpr/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"

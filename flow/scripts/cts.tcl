@@ -59,11 +59,54 @@ foreach inst [$block getInsts] {
 
 # clock tree
 repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable -balance_levels
 foreach {pin net} $macro_clocks {
   $pin connect $net
 }
+
+# far clock sinks
+# A few lane registers stand 80 to 100 um from the tree buffer that drives them, and the routed
+# wire gave them 67 ps of clock slew at TT against sign-off's 60. Each such group is split off
+# behind a repeater halfway along the branch. repair_clock_nets would also buffer the port nets at
+# the roots and shift the whole tree.
+set reach [ord::microns_to_dbu 70.0]
+set repeater [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set repeats 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set far_x 0
+  set far_y 0
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {[$pin isInputSignal] && abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far $pin
+      incr far_x $x
+      incr far_y $y
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  incr repeats
+  set buffer [odb::dbInst_create $block $repeater clock_repeater_$repeats]
+  set branch [odb::dbNet_create $block clock_repeater_net_$repeats]
+  $branch setSigType CLOCK
+  foreach pin $far {
+    $pin disconnect
+    $pin connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [expr {($driver_x + $far_x / [llength $far]) / 2}] [expr {($driver_y + $far_y / [llength $far]) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+puts "Clock repeaters: $repeats"
 
 # port budgets from the built tree
 set ::clock_tree_built 1
@@ -75,7 +118,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup repair at SS
-repair_design
+# Extracted slews ran a few percent above the placement estimate on the scan enable tree.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
 

@@ -17,8 +17,8 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 # M2 carries the rails' vias and most pin access, and M3 the short hops between rows, so both
 # keep more spare capacity than the upper layers.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.15
 
 # global route
@@ -29,13 +29,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on global-route parasitics
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build 5_route_congestion_design.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10
+# Sign-off's extraction read hold up to 12 ps below this estimate on direct scan hops.
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build 5_route_congestion_timing.rpt]

@@ -26,7 +26,7 @@ RTL := $(wildcard $(RTL_DIR)/*.sv)
 SDC := constraints/ordos_dpr.sdc constraints/ordos_dpr_shift.sdc
 SETUP := flow/scripts/load.tcl
 
-.PHONY: all synth floorplan pdn scan place cts route final check_floorplan check_floorplan_cases check_supply \
+.PHONY: all synth floorplan pdn scan place cts route eco final check_floorplan check_floorplan_cases check_supply \
 	ci signoff own_checks picture clean FORCE
 
 # content stamps
@@ -45,6 +45,7 @@ scan: $(BUILD)/2_scan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
 final: $(BUILD)/final.odb
 
 # synthesis
@@ -96,7 +97,14 @@ $(STAMPS)/route: $(BUILD)/4_cts.odb flow/scripts/route.tcl $(SETUP) $(SDC) FORCE
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/5_route.log
 
-$(STAMPS)/final: $(BUILD)/5_route.odb flow/scripts/final.tcl $(SETUP) FORCE
+# The ECO repairs what extraction of the routed wires shows, and routes the changed nets again.
+$(STAMPS)/eco: $(BUILD)/5_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl $(SETUP) $(SDC) FORCE
+	@$(STAMP)
+
+$(BUILD)/5_eco.odb: $(STAMPS)/eco
+	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/5_eco.log
+
+$(STAMPS)/final: $(BUILD)/5_eco.odb flow/scripts/final.tcl $(SETUP) FORCE
 	@$(STAMP)
 
 $(BUILD)/final.odb: $(STAMPS)/final

@@ -381,3 +381,22 @@ The core holds the cells and macros at 46% utilization at the floorplan, with a 
 floorplan step derives it from the synthesized netlist: the cell area plus the macro area
 (7,006 um2) over 0.46 gives the core area, and the die keeps 2.16 um (8 rows) around the core.
 The figures of the run that fixed the outline are in the run records.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c27837c (``rtl/`` has not changed since). It is built with 14 lanes,
+and the 46% rule gives it this outline, which the floorplan step derives again on every run:
+
+======================  =======================
+Die                     214.056 x 142.704 um
+Die area                30,546.6 um2
+Core                    209.736 x 138.240 um
+Core area               28,993.9 um2
+Standard cells          6,331.5 um2 synthesized
+Macros                  7,006.4 um2
+======================  =======================
+
+From the freeze on, an RTL change needs a reason from a sign-off report, a design review finding
+or a failing test, and the run records name it. A change asked for after sign-off is made as an
+ECO on the frozen database.

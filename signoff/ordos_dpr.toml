@@ -33,6 +33,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chain stitching are added after synthesis, so functional mode is compared with scan_en at 0"
 
+# constant outputs
+[[allow]]
+what = "constant_output"
+names = ["rgb_tdata[14]", "rgb_tdata[15]", "rgb_tdata[30]", "rgb_tdata[31]", "rgb_tdata[46]", "rgb_tdata[47]",
+         "rgb_tdata[62]", "rgb_tdata[63]", "rgb_tdata[78]", "rgb_tdata[79]", "rgb_tdata[94]", "rgb_tdata[95]"]
+reason = "each 14-bit colour component sits in a 16-bit field whose top two bits the interface defines as 0"
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

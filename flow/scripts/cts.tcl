@@ -65,48 +65,48 @@ foreach {pin net} $macro_clocks {
   $pin connect $net
 }
 
-# far clock sinks
-# A few lane registers stand 80 to 100 um from the tree buffer that drives them, and the routed
-# wire gave them 67 ps of clock slew at TT against sign-off's 60. Each such group is split off
-# behind a repeater halfway along the branch. repair_clock_nets would also buffer the port nets at
-# the roots and shift the whole tree.
-set reach [ord::microns_to_dbu 70.0]
-set repeater [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set repeats 0
+# leaf buffers at their sinks
+# Lane registers of one gated clock are spread over the die, and some H-tree leaves stand 50 um
+# or more from the registers they drive. Each such leaf buffer moves to its sinks' centroid, so the
+# long wire moves to the stronger net above it and the latency stays about the same.
+set reach [ord::microns_to_dbu 20.0]
+set moved 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
-  set far_x 0
-  set far_y 0
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  set leaf 1
   foreach pin [$net getITerms] {
-    lassign [$pin getAvgXY] found x y
-    if {[$pin isInputSignal] && abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-      lappend far $pin
-      incr far_x $x
-      incr far_y $y
+    if {![$pin isInputSignal]} {
+      continue
     }
+    if {[string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$pin getAvgXY] found x y
+    incr count
+    incr sum_x $x
+    incr sum_y $y
   }
-  if {![llength $far]} {
+  if {!$leaf || !$count} {
     continue
   }
-  incr repeats
-  set buffer [odb::dbInst_create $block $repeater clock_repeater_$repeats]
-  set branch [odb::dbNet_create $block clock_repeater_net_$repeats]
-  $branch setSigType CLOCK
-  foreach pin $far {
-    $pin disconnect
-    $pin connect $branch
+  set buffer [$driver getInst]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set center_x [expr {$sum_x / $count}]
+  set center_y [expr {$sum_y / $count}]
+  if {abs($center_x - $driver_x) + abs($center_y - $driver_y) > $reach} {
+    $buffer setLocation $center_x $center_y
+    $buffer setPlacementStatus PLACED
+    incr moved
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  $buffer setLocation [expr {($driver_x + $far_x / [llength $far]) / 2}] [expr {($driver_y + $far_y / [llength $far]) / 2}]
-  $buffer setPlacementStatus PLACED
 }
-puts "Clock repeaters: $repeats"
+puts "Leaf buffers moved: $moved"
 
 # port budgets from the built tree
 set ::clock_tree_built 1

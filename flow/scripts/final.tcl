@@ -6,7 +6,7 @@ foreach {name default} {BUILD build/ordos_dpr FLOW_HOME /opt/orfs/flow THREADS 8
   }
 }
 source [file join [file dirname [info script]] load.tcl]
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 
 # fill
 # The placer matches each gap's threshold implant, so every flavour's fillers are offered.

@@ -86,3 +86,25 @@ standard-cell area without macros. A dash means the stage did not reach that fig
      - 0
      - 0 (router)
      - `Route <03_route.rst>`_
+   * - 7
+     - 14
+     - routed, GDS, whole sign-off (ECO stage not yet in the flow)
+     - 50,968
+     - 7,667
+     - +9.0 (sign-off)
+     - 0
+     - -1.3 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - `First pass <04_first_pass.rst>`_
+   * - 8
+     - 14
+     - clock tree with the leaf fix, global route; stopped in detailed routing
+     - \-
+     - \-
+     - -14.0 (global route)
+     - \-
+     - +14.7 (global route)
+     - 0
+     - \-
+     - `First pass <04_first_pass.rst>`_

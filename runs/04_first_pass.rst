@@ -103,6 +103,12 @@ Worst clock slew at TT                 69.0 ps
 Port skew at SS                        57.2 ps
 =====================================  =============
 
+The project's own checks ran on the same routed database. The SLVT share is 11.1% of 50,968
+cells. Idle power is 7.3% of full load for the standard cells at SS (2.30 of 31.47 mW, from the
+gate-level workload with extracted parasitics, 866 clock tree buffers), with 0.99 mW of leakage and
+1.31 mW of clock power at idle. The scan shift simulation passes on all eight chains, and the
+four-state check passes.
+
 Run 8 took the committed flow with the fix from the tree through global routing (the figures in
 the table above) and was stopped during detailed routing, so the ECO stage in its second version
 and the tree fix after routing have not been seen yet. The next run starts from the tree.

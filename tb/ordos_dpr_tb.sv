@@ -719,6 +719,15 @@ module ordos_dpr_tb;
     quiet_end(300);
   endtask
 
+  // The bench is held to twelve runs, so the edges case follows the shift case in the same run.
+  task automatic run_shift();
+    run_plain(0, 0);
+    case_name = "edges";
+    load_case();
+    run_frames(0, frames - 1, 1'b0);
+    quiet_end(300);
+  endtask
+
   task automatic run_stalls();
     run_plain(2, 2);
     $display("input gaps before even beats %0d, odd beats %0d; input held %0d cycles; RGB stalled %0d, disparity stalled %0d cycles",
@@ -1059,7 +1068,8 @@ module ordos_dpr_tb;
     case (test_name)
       "workload": run_workload();
       "stalls": run_stalls();
-      "narrow", "shift": run_plain(0, 0);
+      "narrow", "edges": run_plain(0, 0);
+      "shift": run_shift();
       "clip", "random", "config": run_plain(1, 1);
       "malformed": run_malformed();
       "reset_pixel": run_reset_pixel();

@@ -290,6 +290,50 @@ def case_random():
     return frames
 
 
+def late_clamp_disparity(config, halves, lane):
+    """Disparity with lane's first clamped pair (x + d = -1) read from the previous row's last pair."""
+    out, _ = model.front_end(config, halves)
+    luma_left, luma_right = model.luma(out)
+    costs = model.cost(luma_left, luma_right, config.cost_shift)
+    x = model.CANDIDATES // 2 - lane - 1
+    difference = np.abs(luma_left[1:, x] - luma_right[:-1, -1])
+    costs[1:, lane, x] = np.minimum(difference >> config.cost_shift, 255)
+    sums = model.box(model.recursion(costs, config.weight))
+    d0 = model.argmin(sums)
+    q, conf = model.refinement(sums, d0, config.conf_shift)
+    return 4 * d0 + q, conf
+
+
+def edge_frame(rng, config, order):
+    rows, width = config.rows, config.width
+    scene = make_scene(rng, rows, width, level=1800.0, contrast=1000.0, sigma=1.0)
+    shift = -1.0 - np.asarray(order)[np.arange(rows) % len(order)][:, None]
+    halves = raw_halves(rng, config, scene, np.broadcast_to(shift, (rows, width)).astype(float))
+
+    # Every negative lane must see its clamp. Only a late clamp is checked, because a clamp one
+    # pair early still reads pair 0 and cannot change the output.
+    expected = model.disparity(config, model.front_end(config, halves)[0])
+    for lane in range(model.CANDIDATES // 2):
+        disp, conf = late_clamp_disparity(config, halves, lane)
+        if np.array_equal(disp, expected["disp"]) and np.array_equal(conf, expected["conf"]):
+            raise RuntimeError(f"edges: lane {lane} clamped one pair late leaves the disparity map unchanged")
+    return halves
+
+
+def case_edges():
+    rng = np.random.default_rng(1010)
+    settings = [
+        (dict(rec_weight=8, cost_shift=2, conf_shift=5, bayer=0), range(7)),
+        (dict(rec_weight=4, cost_shift=3, conf_shift=4, bayer=1), range(6, -1, -1)),
+        (dict(rec_weight=8, cost_shift=3, conf_shift=6, bayer=2), (3, 0, 5, 2, 6, 1, 4)),
+    ]
+    frames = []
+    for values, order in settings:
+        config = base_config(width_q=16, height=8, **values)
+        frames.append(frame(config, edge_frame(rng, config, order)))
+    return frames
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -300,6 +344,7 @@ CASES = {
     "config": case_config,
     "reset": case_reset,
     "random": case_random,
+    "edges": case_edges,
 }
 
 

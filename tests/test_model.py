@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 import dpr_model as model  # noqa: E402
 
 CASES = Path(__file__).resolve().parent / "cases"
-CASE_NAMES = ("workload", "stalls", "narrow", "shift", "clip", "malformed", "config", "reset", "random")
+CASE_NAMES = ("workload", "stalls", "narrow", "shift", "clip", "malformed", "config", "reset", "random", "edges")
 
 
 def expect(actual, expected, what):

@@ -85,7 +85,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/3_place.log
 
 # clock tree, routing, fill and GDS
-$(STAMPS)/cts: $(BUILD)/3_place.odb flow/scripts/cts.tcl $(SETUP) $(SDC) FORCE
+$(STAMPS)/cts: $(BUILD)/3_place.odb flow/scripts/cts.tcl flow/scripts/scan_trace.tcl $(SETUP) $(SDC) FORCE
 	@$(STAMP)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts

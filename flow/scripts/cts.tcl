@@ -179,6 +179,9 @@ foreach net [$block getNets] {
 puts "Leaf buffers moved: $moved"
 
 # port budgets from the built tree
+# The port delays refer to the register nearest the mean clock arrival, which is chosen when the
+# SDC is read, so the wires are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/ordos_dpr.sdc
 set_propagated_clock [all_clocks]
@@ -188,11 +191,11 @@ set_propagated_clock [all_clocks]
 # come out well after the mean register arrival, against the port-register skew limit of 5% of
 # the period either side of it. A delay buffer whose registers all arrive more than 38 ps after the
 # mean, and would still arrive within 38 ps of it without the buffer, is taken out, the latest first.
-proc register_arrivals {} {
+proc register_arrivals {{ring 0}} {
   set arrivals [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set name [get_full_name $pin]
-    if {[string match u_ring.* $name] || [string match *u_icg* $name]} {
+    if {(!$ring && [string match u_ring.* $name]) || [string match *u_icg* $name]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -269,6 +272,225 @@ for {set round 0} {$round < 30} {incr round} {
 }
 puts "Delay buffers taken out: $trimmed"
 
+# scan chains along the tree
+# Chains stitched by position before the tree hop between registers on different leaf nets and
+# gates, and about a third of those hops see a later capture clock than clock-to-output at FF, so
+# the hold repair filled them with delay cells. Each pixel chain keeps its registers, and they are
+# grouped by the net that clocks them. The groups follow the chain's old order, and inside a group
+# each register is followed by the nearest one left. Chain 0, the ring domain, stays as stitched.
+source [file join [file dirname [info script]] scan_trace.tcl]
+
+proc scan_inputs {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match SDF* $cell] && [[$pin getMTerm] getName] eq "SI"} {
+      lappend found $pin
+    } elseif {[string match BUF* $cell]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_inputs $output]
+      }
+    }
+  }
+  return $found
+}
+
+proc hop_length {from to} {
+  lassign [$from getAvgXY] found from_x from_y
+  lassign [$to getAvgXY] found to_x to_y
+  return [ord::dbu_to_microns [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]]
+}
+
+proc remove_unloaded {inst} {
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+    return 0
+  }
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  set removed 1
+  set driver [driver_of $input]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
+      [llength [$input getITerms]] == 1 && ![llength [$input getBTerms]]} {
+    incr removed [remove_unloaded [$driver getInst]]
+  }
+  return $removed
+}
+
+set arrivals [register_arrivals 1]
+set report [open $build/scan_chains.rpt w]
+set hop_before 0.0
+set hop_after 0.0
+set buffers_removed 0
+for {set chain 0} {$chain < 8} {incr chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net $head
+  set order {}
+  while 1 {
+    set inputs [scan_inputs $net]
+    if {![llength $inputs]} {
+      break
+    }
+    if {[llength $inputs] > 1} {
+      error "chain $chain: [$net getName] reaches [llength $inputs] scan inputs"
+    }
+    set register [[lindex $inputs 0] getInst]
+    if {[llength $order] > 100000} {
+      error "chain $chain does not end"
+    }
+    lappend order $register
+    set net [[$register findITerm QN] getNet]
+  }
+  # the buffer nearest the last register on the way to scan_out
+  set end_pin [$block findBTerm "scan_out\[$chain\]"]
+  while {[$end_pin getNet] ne $net} {
+    set driver [driver_of [$end_pin getNet]]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "chain $chain does not reach scan_out\[$chain\]"
+    }
+    set end_pin [[$driver getInst] findITerm A]
+  }
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set hop_before [expr {$hop_before + [hop_length [[lindex $order [expr {$index - 1}]] findITerm QN] \
+      [[lindex $order $index] findITerm SI]]}]
+  }
+
+  if {$chain > 0} {
+    set groups [dict create]
+    set index 0
+    foreach register $order {
+      dict lappend groups [[[$register findITerm CLK] getNet] getName] [list $index $register]
+      incr index
+    }
+    set ranked {}
+    dict for {clock_net members} $groups {
+      set indices [lmap member $members {lindex $member 0}]
+      set pin "[string map {\\ {}} [[lindex $members 0 1] getName]]/CLK"
+      set latency [expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : 0.0}]
+      lappend ranked [list [lindex $indices [expr {[llength $indices] / 2}]] $members $latency]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+
+    # A hop into a group clocked more than 10 ps later than the current one needs hold delay, so
+    # the next group is the first of the following four that avoids it, else the least late.
+    set sequence {}
+    set current ""
+    while {[llength $ranked]} {
+      set pick 0
+      if {$current ne ""} {
+        set least ""
+        for {set look 0} {$look < min(4, [llength $ranked])} {incr look} {
+          set rise [expr {[lindex $ranked $look 2] - $current}]
+          if {$rise <= 10.0} {
+            set pick $look
+            break
+          }
+          if {$least eq "" || $rise < $least} {
+            set least $rise
+            set pick $look
+          }
+        }
+      }
+      lappend sequence [lindex $ranked $pick]
+      set current [lindex $ranked $pick 2]
+      set ranked [lreplace $ranked $pick $pick]
+    }
+
+    set new_order {}
+    lassign [[[lindex $order 0] findITerm SI] getAvgXY] found x y
+    foreach entry $sequence {
+      set members [lmap member [lindex $entry 1] {lindex $member 1}]
+      while {[llength $members]} {
+        set nearest 0
+        set best -1
+        set index 0
+        foreach member $members {
+          lassign [[$member findITerm SI] getAvgXY] found member_x member_y
+          set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+          if {$best < 0 || $distance < $best} {
+            set best $distance
+            set nearest $index
+          }
+          incr index
+        }
+        set register [lindex $members $nearest]
+        lappend new_order $register
+        set members [lreplace $members $nearest $nearest]
+        lassign [[$register findITerm QN] getAvgXY] found x y
+      }
+    }
+    set last [expr {[llength $new_order] - 1}]
+    set index $last
+    while {$index > 0 && [is_first_stage [lindex $new_order $index]]} {
+      incr index -1
+    }
+    if {$index != $last} {
+      set moved [lindex $new_order $index]
+      lset new_order $index [lindex $new_order $last]
+      lset new_order $last $moved
+    }
+
+    set head_net [[[lindex $order 0] findITerm SI] getNet]
+    set old_drivers {}
+    foreach register $order {
+      set pin [$register findITerm SI]
+      set driver [driver_of [$pin getNet]]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend old_drivers [$driver getInst]
+      }
+      $pin disconnect
+    }
+    set previous $head_net
+    foreach register $new_order {
+      [$register findITerm SI] connect $previous
+      set previous [[$register findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$register getName]_qn"]
+        [$register findITerm QN] connect $previous
+      }
+    }
+    $end_pin disconnect
+    $end_pin connect $previous
+    foreach driver [lsort -unique $old_drivers] {
+      if {[$block findInst [$driver getName]] ne "NULL"} {
+        incr buffers_removed [remove_unloaded $driver]
+      }
+    }
+    set order $new_order
+  }
+
+  set changes 0
+  set late 0
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set from [lindex $order [expr {$index - 1}]]
+    set to [lindex $order $index]
+    set hop_after [expr {$hop_after + [hop_length [$from findITerm QN] [$to findITerm SI]]}]
+    if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+      incr changes
+      set from_pin "[string map {\\ {}} [$from getName]]/CLK"
+      set to_pin "[string map {\\ {}} [$to getName]]/CLK"
+      if {[dict exists $arrivals $from_pin] && [dict exists $arrivals $to_pin] &&
+          [dict get $arrivals $to_pin] - [dict get $arrivals $from_pin] > 10.0} {
+        incr late
+      }
+    }
+  }
+  set domain [expr {$chain == 0 ? "ring_clk" : "clk"}]
+  puts $report [format "chain %d  %-8s  %5d registers  first %s  last %s  clock net changes %d, %d to a later clock" \
+    $chain $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] $changes $late]
+}
+close $report
+puts [exec cat $build/scan_chains.rpt]
+puts [format "Scan hops: %.0f um before, %.0f um after, %d buffers taken out" $hop_before $hop_after $buffers_removed]
+
 # legalization
 detailed_placement
 estimate_parasitics -placement
@@ -282,13 +504,15 @@ detailed_placement
 # hold repair at FF
 # The fakerams need 50 ps of hold at every corner. Their buffers go into the bands, which open now.
 # The platform bars the HB delay cells with every other *xp* cell. RVT ones are freed here, since
-# one gives about twice the delay of BUFx2 at FF and the scan paths need several each.
+# one gives about twice the delay of BUFx2 at FF. On release 1.0's database, 1% of the endpoints
+# near their hold limit lost more than 8 ps between this estimate and the routed extraction, so the
+# margin is 8 ps and the later stages repair the rest.
 foreach blockage $band_copies {
   odb::dbBlockage_destroy $blockage
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin 8
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -8,8 +8,6 @@ foreach {name default} {BUILD build/ordos_dpr FLOW_HOME /opt/orfs/flow THREADS 8
 source [file join [file dirname [info script]] load.tcl]
 read_db $build/5_route.odb
 source $platform/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/ordos_dpr.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
@@ -28,11 +26,21 @@ proc extract {db spef} {
 proc report_stage {title} {
   puts "$title: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
     hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  foreach corner {SS FF} {
+    foreach side {max min} {
+      puts "$title, $corner, [expr {$side eq "max" ? "setup" : "hold"}]:"
+      report_checks -path_delay $side -scenes $corner -group_path_count 3 -format end -digits 3
+    }
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
 # extracted timing
+# The SDC is read on the extracted parasitics, as in sign-off, so that the port delays refer to
+# the same register.
 extract $build/5_route.odb $build/5_route.spef
+set ::clock_tree_built 1
+read_sdc constraints/ordos_dpr.sdc
 report_stage "Routed"
 
 # cells before the repair

@@ -8,8 +8,6 @@ foreach {name default} {BUILD build/ordos_dpr FLOW_HOME /opt/orfs/flow THREADS 8
 source [file join [file dirname [info script]] load.tcl]
 read_db $build/4_cts.odb
 source $platform/setRC.tcl
-set ::clock_tree_built 1
-read_sdc constraints/ordos_dpr.sdc
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
@@ -25,6 +23,12 @@ set_global_routing_layer_adjustment M4-M7 0.15
 pin_access
 global_route -congestion_report_file [file join $build 5_route_congestion.rpt] -verbose
 estimate_parasitics -global_routing
+
+# constraints
+# The port delays refer to the register nearest the mean clock arrival, chosen when the SDC is
+# read, so it is read on the global route's parasitics, as sign-off reads it on extracted ones.
+set ::clock_tree_built 1
+read_sdc constraints/ordos_dpr.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -35,8 +39,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build 5_route_congestion_design.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# Sign-off's extraction read hold up to 12 ps below this estimate on direct scan hops.
-repair_timing -hold -hold_margin 15
+# On release 1.0's database, 1% of the endpoints near their hold limit lost more than 12 ps
+# between this estimate and the routed extraction, most of them at the fakeram pins.
+repair_timing -hold -hold_margin 12
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $build 5_route_congestion_timing.rpt]

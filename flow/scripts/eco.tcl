@@ -50,12 +50,12 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# The router's wires are longer than the global route's, so slews and hold move by a few percent
-# against the estimates that the earlier stages repaired to.
+# This extraction gives sign-off's slacks to 0.01 ps (run record Recovery), so the margins cover
+# only the drift of the stage's own reroute, 0.5 ps of setup and 0.2 ps of hold in run 13.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 6
-repair_timing -setup -setup_margin 5
+repair_design -slew_margin 3 -cap_margin 3
+repair_timing -hold -hold_margin 3
+repair_timing -setup -setup_margin 3
 
 # legalize the new and resized cells only
 # Every other cell is locked, so that no routed pin moves under its wire.

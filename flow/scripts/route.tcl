@@ -55,11 +55,13 @@ if {[check_antennas]} {
 
 # routing gate
 # Detailed routing takes most of the run, so it starts only from a global route that is close.
+# The worst setup paths here are scan_en into the ring domain under its set_max_delay bound, which
+# run 13 read at -4.4 ps on this estimate and +67.8 ps at sign-off, so the gate allows 40 ps.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Global route: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 write_db $build/5_1_grt.odb
-if {$setup_slack < -20 || $hold_slack < 0} {
+if {$setup_slack < -40 || $hold_slack < 0} {
   error "timing too far from closure at global route"
 }
 

@@ -189,6 +189,22 @@ foreach inst $first_cells {
   }
 }
 
+# hold cells in the bands at the fakeram pin edges
+set in_bands 0
+foreach inst $hold_cells {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach blockage [$block getBlockages] {
+    set band [$blockage getBBox]
+    if {[$blockage isSoft] && [$blockage getMaxDensity] == 0 && $x >= [$band xMin] && $x <= [$band xMax] &&
+        $y >= [$band yMin] && $y <= [$band yMax]} {
+      incr in_bands
+      break
+    }
+  }
+}
+
 # hold cells removed
 set removed 0
 foreach inst $hold_cells {
@@ -215,7 +231,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set summary [open $out/hold_cell_counts.txt w]
-puts $summary "hold cells: [llength $hold_cells]"
+puts $summary "hold cells: [llength $hold_cells], $in_bands of them in the bands"
 dict for {class count} $counts {
   puts $summary [format "%-30s %6d" $class $count]
 }

@@ -375,13 +375,16 @@ about 48,500 cells with the hold buffers, and for 12 lanes about 46,100. The blo
 14 lanes, the count nearest the plan. The cost word then uses 224 of the 256 bits of ``u_cost0``,
 and ``u_cost1`` is not built.
 
-Run 13, the release run, measured 47,175 standard cells synthesized and 50,663 placed and routed,
-fill and taps aside, so the block is 2,663 cells (5.5%) over the plan and about 2,200 over the
-estimate. In run 7, the first routed run (built in ``build/prelim``, a build folder other than the
-release's), hold repair added 4,259 delay cells, about 1,000 more than the estimate's 3,300. Only
-158 of them stood within 5 um of an SRAM and 1,915 more than 20 um from any, so most of them lie on
-register and scan paths away from the SRAM inputs, which the estimate did not count. The clock tree
-added 866 buffers and 532 load cells for balancing, which the estimate left out as well.
+Run 15, the release 1.1 run, measured 47,175 standard cells synthesized and 47,625 placed and
+routed, fill and taps aside, so the block is 375 cells (0.8%) under the plan. It carries 1,003 hold
+cells. The estimate of 3,300 cells for the fakerams' hold was far off in both directions. Only 10 of
+the hold cells serve a fakeram pin, because the registers in front of the macros are clocked early
+enough, while run 13 (release 1.0, 50,663 placed cells) carried 4,062, of which 3,503 sat on scan
+hops between registers on different leaf clock nets. Stitching the chains along the built tree took
+most of those away (run record *Recovery*). Of run 15's hold cells, 537 serve scan inputs, 239 of
+them on chain 0, 388 serve functional paths between gated clock branches, 81 the input ports
+and 10 the fakeram pins (a cell that serves two classes counts in both). The clock tree adds about
+740 buffers and gates, which the estimate left out.
 
 Outline
 -------
@@ -452,8 +455,9 @@ Rows stop 2 um short of every macro, which is the keep-out around it. In front o
 hold-buffer band is reserved as a soft blockage, sized for five ``BUFx2`` cells on every input at
 half density, so global placement leaves it empty until hold repair opens it. The bands are 2.70 um
 wide at ``u_cost0`` (266 inputs) and 1.62 um at the other macros (138 and 74 inputs). In run 7 the
-bands hold 5 cells in all, because the hold repair placed its delay cells elsewhere along the
-paths (see *Size*), so the pin edges stay clear for access.
+bands hold 5 cells in all, and in run 15 (release 1.1) 7, because the fakeram pins need few delay
+cells and the hold repair places them along the paths (see *Size*), so the pin edges stay clear for
+access.
 
 The lanes carry the cost word and the box sums and are the congestion point, so global placement
 fills the lane strip (x 27.16 to 71.92, up to the top of ``u_cost0``) to 75% of the density that it
@@ -547,11 +551,15 @@ lane 12 saw 69.0 ps. With the gate split and the trimmed delay buffers, the tree
 puts every port register between 35.4 ps before and 33.1 ps after the mean (336.1 to 404.6 ps,
 placement parasitics), with a worst clock pin slew of 44.5 ps at SS. After routing, sign-off of
 run 13 reads a port skew of 39.4 ps at SS, with no port register over, and a worst clock pin slew
-of 40.6 ps at TT.
+of 40.6 ps at TT, and run 15 (release 1.1) reads 37.7 ps and 43.7 ps.
 
 Hold is repaired at FF after the tree, with the bands opened and the ``HB*xp67`` delay cells of RVT
 allowed. The fakerams need 50 ps of hold at every corner, and one delay cell gives about twice the
-delay of a ``BUFx2`` at FF.
+delay of a ``BUFx2`` at FF. Each stage repairs hold to a margin that covers the loss of its own
+estimate against the routed extraction for 99% of the endpoints near their limit, 8 ps at the tree
+and 12 ps at global route. The ECO stage repairs to 3 ps on extracted parasitics, which give
+sign-off's slacks, so its margin covers only the drift of its own reroute (run record *Recovery*). Each stage reads the SDC after its wires are estimated or extracted, because the port
+delays refer to the register nearest the mean clock arrival when the SDC is read.
 
 Scan
 ----
@@ -569,6 +577,15 @@ order runs up through the west half of its registers and back down through the e
 pins. A synchroniser's first stage can go metastable in capture, so it is never the last register
 of a chain, which drives ``scan_out``. Each scan input takes the previous register's inverted
 output, so a chain inverts at every register, and each ``scan_out`` has its own buffer.
+
+Once the clock tree is built, chains 1 to 7 are stitched again inside the tree stage, because
+neighbours on different leaf nets and clock gates need hold delay at FF whenever the capturing
+clock arrives later. Each chain keeps its registers, which are grouped by the net that clocks them.
+The groups keep the chain's old order, except that the next group is the first of the following
+four whose clock arrives no more than 10 ps after the current one, and inside a group each register
+is followed by the nearest one left. Registers on one leaf net have 13 to 20 ps of hold slack on
+the direct hop without any delay cell. Chain 0 keeps its first order. The tree stage rewrites the
+chain report with the new first and last registers, and the chain lengths do not change.
 
 The scan pins are placed on the south edge on M5. Chain 0's pins stand under the west strip, at
 x 14.17 um, and chains 1 to 7 follow evenly from the lanes' west edge to the east, moved clear of

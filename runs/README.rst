@@ -163,3 +163,25 @@ standard-cell area without macros. A dash means the stage did not reach that fig
      - 0
      - 0 (sign-off)
      - `Closure <05_closure.rst>`_
+   * - 14
+     - 14
+     - clock tree on run 13's placement, pixel chains restitched along the tree, four variants; one taken to global route and stopped
+     - \-
+     - \-
+     - +18.4 (tree)
+     - 0
+     - +2.8 (tree)
+     - \-
+     - \-
+     - `Recovery <07_recovery.rst>`_
+   * - 15
+     - 14
+     - clean ``make signoff`` with the chains restitched along the tree, restarted at the route stage after its gate (release 1.1)
+     - 47,625
+     - 7,306
+     - +30.1 (sign-off)
+     - 0
+     - +4.9 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - `Recovery <07_recovery.rst>`_

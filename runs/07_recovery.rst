@@ -259,6 +259,27 @@ cell plan by 375 cells. Standard-cell power at full load fell by only 0.23 mW (0
 the flip-flop clock pins stay at 15.8 mW of the 29.6, and the longer scan hops add wire that
 toggles with the data. The wire grew by 1.2%, of which 1,686 um is the longer scan hops.
 
+Hand-off views
+--------------
+
+The same ``make signoff`` built the hand-off views of release 1.1 into
+``build/ordos_dpr/handoff/`` from run 15's final database, and the readback that links two instances
+ended with ``readback PASS``. From the manifest:
+
+========================  ============  ========================================
+View                      Bytes         Note
+========================  ============  ========================================
+``ordos_dpr.gds``         90,799,750
+``ordos_dpr.lef``         35,454
+``ordos_dpr_SS.lib``      177,846       functional mode, both clocks
+``ordos_dpr_FF.lib``      177,368       written in a session of its own
+``ordos_dpr_SS.spef``     76,927,115    the same extraction serves TT and FF
+``power/load_power.rpt``  1,671         49.6 mW with the SRAM estimate
+========================  ============  ========================================
+
+Make's own exit status is 2, because its sign-off step failed on the record of release 1.0's
+figures as above. Every other part of it passed.
+
 What failed or went unchecked
 -----------------------------
 

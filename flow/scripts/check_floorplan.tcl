@@ -1,6 +1,7 @@
 # Floorplan and scan targets, held on a placed database (CHECK_DB)
 
 source [file join [file dirname [info script]] scan_trace.tcl]
+source [file join [file dirname [info script]] spare_plan.tcl]
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set failures 0
@@ -358,7 +359,7 @@ foreach layer {M8 M9} {
 
 # scan chains
 # Each chain runs from scan_in[i] through the SI pins to scan_out[i], through buffers and
-# inverters that repair may have added.
+# inverters that repair may have added. A spare cell on any pin of those nets is reported apart.
 proc reachable {net} {
   set found {}
   set visited {}
@@ -379,6 +380,9 @@ proc reachable {net} {
       }
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
+      if {[spare_plan::is_spare $inst]} {
+        lappend found [list spare $inst]
+      }
       if {[is_register $inst] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list register $inst]
       } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
@@ -394,12 +398,15 @@ proc reachable {net} {
 }
 
 set registers {}
+set spares {}
 foreach inst [$block getInsts] {
-  if {[is_register $inst]} {
+  if {[spare_plan::is_spare $inst]} {
+    lappend spares $inst
+  } elseif {[is_register $inst]} {
     lappend registers $inst
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-      fail "[$inst getName] is not a scan flop"
-    }
+  }
+  if {[is_register $inst] && ![string match SDF* [[$inst getMaster] getName]]} {
+    fail "[$inst getName] is not a scan flop"
   }
 }
 
@@ -417,13 +424,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
   while {1} {
     set targets {}
     set outputs {}
+    set spare_hits {}
     foreach entry $next {
       lassign $entry kind object
-      if {$kind eq "register"} {
+      if {$kind eq "spare"} {
+        lappend spare_hits [$object getName]
+      } elseif {$kind eq "register"} {
         lappend targets $object
       } elseif {$object ne "scan_in\[$chain\]"} {
         lappend outputs $object
       }
+    }
+    if {[llength $spare_hits]} {
+      fail "chain $chain runs through the spare cell [lindex $spare_hits 0]"
+      break
     }
     if {[llength $targets] == 0 && $outputs eq [list "scan_out\[$chain\]"]} {
       set ended 1
@@ -466,8 +480,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
 if {$ring_chains != 1} {
   fail "$ring_chains chains for the ring domain, not 1"
 }
-if {[dict size $stitched] != [llength $registers]} {
-  fail "[expr {[llength $registers] - [dict size $stitched]}] registers are in no chain"
+set unchained {}
+foreach register $registers {
+  if {![dict exists $stitched [$register getName]]} {
+    lappend unchained [$register getName]
+  }
+}
+if {[llength $unchained]} {
+  fail "[llength $unchained] registers without the $spare_plan::prefix prefix are in no chain\
+    (first [lindex $unchained 0])"
 }
 
 # Every scan enable reaches scan_en through buffers alone.
@@ -489,6 +510,80 @@ foreach register $registers {
 }
 if {$loose} {
   fail "$loose scan enables do not come from scan_en"
+}
+
+# spare cells
+# Every input of a spare is on a net driven by a tie-low cell and every output but the tie cell's
+# is open, so its flops stay off the chains, the clock nets and scan_en.
+set clock_nets {}
+set queue {}
+foreach port {clk ring_clk} {
+  lappend queue [[$block findBTerm $port] getNet]
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  dict set clock_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set cell [[$inst getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match ICG* $cell] && [[$iterm getMTerm] getName] eq "CLK" ||
+        [regexp {^(BUF|INV|CKINV|HB)} $cell]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+set spare_flops 0
+set spare_ties 0
+set clocked {}
+set untied {}
+set driving {}
+foreach inst $spares {
+  set cell [[$inst getMaster] getName]
+  if {[is_register $inst]} {
+    incr spare_flops
+  } elseif {[string match TIE* $cell]} {
+    incr spare_ties
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && ![string match TIE* $cell] && $net ne "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend driving "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+    if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
+      lappend clocked "$pin on [$net getName]"
+    } elseif {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      lappend untied $pin
+    }
+  }
+}
+set spare_gates [expr {[llength $spares] - $spare_flops - $spare_ties}]
+puts "Spare cells: $spare_flops flops, $spare_gates gates, $spare_ties tie cells\
+  in [dict size [spare_plan::groups $block]] groups"
+if {[llength $clocked]} {
+  fail "[llength $clocked] spare pins on a clock net (first [lindex $clocked 0])"
+}
+if {[llength $untied]} {
+  fail "[llength $untied] spare inputs not tied low (first [lindex $untied 0])"
+}
+if {[llength $driving]} {
+  fail "[llength $driving] spare outputs drive a net (first [lindex $driving 0])"
 }
 
 puts "Floorplan check: $failures failures"

@@ -28,7 +28,136 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout -separation 5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+
+# spare cells
+# Groups are placed by a cover of the rows from the globally placed cells, and legalized with them.
+# The plan keeps 2 um of the reach for legalization and takes the likely-change units from bins with
+# half the check's count, so that the routed database still meets the reach.
+source [file join [file dirname [info script]] spare_plan.tcl]
+set plan_file [file join $build spare_plan.txt]
+set plan [open $plan_file w]
+
+set dense [spare_plan::dense_bins $block [expr {$spare_plan::dense_cells / 2}]]
+foreach {x y} [spare_plan::sample_points $block 2.0 8] {
+  set reach [expr {[spare_plan::in_dense $dense $x $y] ? $spare_plan::dense_reach : $spare_plan::reach}]
+  puts $plan "point $x $y [expr {$reach - 2.0}]"
+}
+
+# Sites avoid the hold-buffer bands and the middle half of the lane strip by a group's half size
+# and a margin, and stand 3 um inside a row's ends, since a group is about 3.7 um wide.
+set keep_out {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  lassign [list [spare_plan::um [$box xMin]] [spare_plan::um [$box yMin]] \
+             [spare_plan::um [$box xMax]] [spare_plan::um [$box yMax]]] lx ly ux uy
+  if {[$blockage getMaxDensity] != 0} {
+    set quarter [expr {($ux - $lx) / 4}]
+    set lx [expr {$lx + $quarter}]
+    set ux [expr {$ux - $quarter}]
+  }
+  lappend keep_out [list [expr {$lx - 3.5}] [expr {$ly - 1.5}] [expr {$ux + 3.5}] [expr {$uy + 1.5}]]
+}
+
+set area [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict incr area [list [expr {int([spare_plan::um $x] / 2)}] [expr {int([spare_plan::um $y] / 2)}]] \
+    [expr {[$master getWidth] * [$master getHeight]}]
+}
+set rows [$block getRows]
+foreach row $rows {
+  set box [$row getBBox]
+  if {([$box yMin] / ([$box yMax] - [$box yMin])) % 12 != 6} {
+    continue
+  }
+  set y [expr {([spare_plan::um [$box yMin]] + [spare_plan::um [$box yMax]]) / 2}]
+  for {set x [expr {[spare_plan::um [$box xMin]] + 3.0}]} {$x < [spare_plan::um [$box xMax]] - 3.0} {set x [expr {$x + 3.0}]} {
+    set blocked 0
+    foreach zone $keep_out {
+      lassign $zone lx ly ux uy
+      if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+    set used 0
+    for {set column [expr {int($x / 2) - 1}]} {$column <= int($x / 2) + 1} {incr column} {
+      for {set line [expr {int($y / 2) - 1}]} {$line <= int($y / 2) + 1} {incr line} {
+        if {[dict exists $area [list $column $line]]} {
+          incr used [dict get $area [list $column $line]]
+        }
+      }
+    }
+    puts $plan "site $x $y [expr {$used / 1e6 / 36.0}]"
+  }
+}
+close $plan
+exec python3 [file join [file dirname [info script]] spare_plan.py] $plan_file $plan_file.out >@ stdout
+
+# Each group takes two rows, the gates in the first and the flops in the second. Every input goes
+# to the group's tie cell, outputs stay open, and the flops are on no clock and no chain.
+set row_pitch [[lindex $rows 0] getBBox]
+set row_pitch [expr {[$row_pitch yMax] - [$row_pitch yMin]}]
+set spare_cells {}
+set group 0
+foreach line [split [string trim [exec cat $plan_file.out]] \n] {
+  lassign $line x y
+  set name [format "%sg%02d" $spare_plan::prefix [incr group]]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_plan::tie] ${name}_tie]
+  set net [odb::dbNet_create $block ${name}_lo]
+  [$tie findITerm L] connect $net
+  set members [list $tie]
+  foreach {kind master} $spare_plan::kinds {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$kind]
+    foreach pin [$inst getITerms] {
+      set mterm [$pin getMTerm]
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+        $pin connect $net
+      }
+    }
+    lappend members $inst
+  }
+  set cursor(0) [ord::microns_to_dbu [expr {$x - 1.9}]]
+  set cursor(1) [ord::microns_to_dbu [expr {$x - 1.4}]]
+  set base [expr {[ord::microns_to_dbu $y] - $row_pitch / 2}]
+  foreach inst $members {
+    set level [string match *sdff* [$inst getName]]
+    $inst setLocation $cursor($level) [expr {$base + $level * $row_pitch}]
+    $inst setPlacementStatus PLACED
+    incr cursor($level) [[$inst getMaster] getWidth]
+  }
+  lappend spare_cells {*}$members
+}
+puts "Spare groups: $group, [llength $spare_cells] cells"
+
+# Supply pins first, since later connections skip dont-touch cells.
+global_connect
+
 detailed_placement
+
+# The groups are fixed and kept out of repair. The flops stay free of dont-touch, which stops the
+# tree builder (ODB-0370), and hold their place and master by being fixed and unconnected.
+foreach inst $spare_cells {
+  $inst setPlacementStatus FIRM
+  if {![string match *sdff* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match "${spare_plan::prefix}*" [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 

@@ -3,7 +3,7 @@
 set build build/ordos_dpr
 set work [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : "$build/scan_shift"}]
 set here [file dirname [info script]]
-set threads 4
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 proc fail {message} {
   puts "SCAN SHIFT FAIL: $message"
@@ -58,19 +58,104 @@ if {[dict size $lengths] != 8} {
 }
 
 # netlist
+# Spare cells are counted apart by their prefix. Every other scan flop must be in a chain.
 file mkdir $work
 read_db $design
 set block [ord::get_db_block]
+source [file join $here .. .. flow scripts scan_trace.tcl]
+source [file join $here .. .. flow scripts spare_plan.tcl]
 set scan_flops 0
+set spares {}
+set spare_flops 0
+set spare_ties 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  set cell [[$inst getMaster] getName]
+  if {[spare_plan::is_spare $inst]} {
+    lappend spares $inst
+    if {[is_register $inst]} {
+      incr spare_flops
+    } elseif {[string match TIE* $cell]} {
+      incr spare_ties
+    }
+  } elseif {[string match SDFH* $cell]} {
     incr scan_flops
   }
 }
 set listed [tcl::mathop::+ {*}[dict values $lengths]]
 puts "design $design, $scan_flops scan flops, $listed in the chains of $report"
+puts "spare cells: $spare_flops flops, [expr {[llength $spares] - $spare_flops - $spare_ties}] gates,\
+  $spare_ties tie cells"
 if {$scan_flops != $listed} {
-  fail "$design has $scan_flops scan flops and the chains list $listed"
+  fail "$design has $scan_flops scan flops without the $spare_plan::prefix prefix and the chains list $listed"
+}
+
+# spare cells
+# Every spare input is on a tie-low net and every spare output but the tie cell's is open, so no
+# spare is on a chain or a clock net.
+proc reached_nets {block ports kind} {
+  set reached [dict create]
+  set queue {}
+  foreach port $ports {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $reached [$net getName]]} {
+      continue
+    }
+    dict set reached [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|CKINV|HB)} $cell] || ($kind eq "scan" && [is_register $inst] && $pin eq "SI") ||
+          ($kind eq "clock" && [string match ICG* $cell] && $pin eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $reached
+}
+
+set scan_ports {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend scan_ports "scan_in\[$chain\]"
+}
+set scan_nets [reached_nets $block $scan_ports scan]
+set clock_nets [reached_nets $block {clk ring_clk} clock]
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      if {[$iterm isInputSignal]} {
+        fail "spare input $pin is not connected"
+      }
+      continue
+    }
+    if {[dict exists $scan_nets [$net getName]]} {
+      fail "spare $pin is on a scan chain ([$net getName])"
+    }
+    if {[dict exists $clock_nets [$net getName]]} {
+      fail "spare $pin is on a clock net ([$net getName])"
+    }
+    if {[$iterm isOutputSignal] && ![string match TIE* [[$inst getMaster] getName]] &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      fail "spare output $pin drives [$net getName]"
+    }
+    set driver [driver_of $net]
+    if {[$iterm isInputSignal] &&
+        ($driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]])} {
+      fail "spare input $pin is not tied low ([$net getName])"
+    }
+  }
 }
 write_verilog $work/netlist.v
 

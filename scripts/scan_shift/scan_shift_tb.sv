@@ -14,7 +14,9 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
-  // Functional inputs stay low. With scan_en high every flop takes SI, so reset is not needed.
+  // Functional inputs stay low. With scan_en high every chained flop takes SI, so reset is not
+  // needed. Spare flops have CLK, SE, SI and D tied low, keep their random start value and drive
+  // nothing.
   ordos_dpr dut (
     .clk         (clk),
     .rst_n       (1'b0),

@@ -195,7 +195,7 @@ proc register_arrivals {{ring 0}} {
   set arrivals [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set name [get_full_name $pin]
-    if {(!$ring && [string match u_ring.* $name]) || [string match *u_icg* $name]} {
+    if {(!$ring && [string match u_ring.* $name]) || [string match *u_icg* $name] || [string match spare_* $name]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -275,9 +275,9 @@ puts "Delay buffers taken out: $trimmed"
 # scan chains along the tree
 # Chains stitched by position before the tree hop between registers on different leaf nets and
 # gates, and about a third of those hops see a later capture clock than clock-to-output at FF, so
-# the hold repair filled them with delay cells. Each pixel chain keeps its registers, and they are
+# the hold repair filled them with delay cells. Each chain keeps its registers, and they are
 # grouped by the net that clocks them. The groups follow the chain's old order, and inside a group
-# each register is followed by the nearest one left. Chain 0, the ring domain, stays as stitched.
+# each register is followed by the nearest one left.
 source [file join [file dirname [info script]] scan_trace.tcl]
 
 proc scan_inputs {net} {
@@ -298,6 +298,47 @@ proc scan_inputs {net} {
     }
   }
   return $found
+}
+
+# the clock gate above a clock net, or the port for an ungated branch
+proc clock_gate_of {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return port
+}
+
+# whether a net reaches a block port other than a scan output through buffers and inverters
+proc reaches_port {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 1
+    }
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal] && [regexp {^(BUF|INV)} [[[$pin getInst] getMaster] getName]]} {
+      set output [[$pin getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [reaches_port [$output getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 proc hop_length {from to} {
@@ -358,31 +399,45 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     set end_pin [[$driver getInst] findITerm A]
   }
+  set chain_before 0.0
   for {set index 1} {$index < [llength $order]} {incr index} {
-    set hop_before [expr {$hop_before + [hop_length [[lindex $order [expr {$index - 1}]] findITerm QN] \
+    set chain_before [expr {$chain_before + [hop_length [[lindex $order [expr {$index - 1}]] findITerm QN] \
       [[lindex $order $index] findITerm SI]]}]
   }
+  set hop_before [expr {$hop_before + $chain_before}]
 
-  if {$chain > 0} {
-    set groups [dict create]
-    set index 0
-    foreach register $order {
-      dict lappend groups [[[$register findITerm CLK] getNet] getName] [list $index $register]
-      incr index
-    }
-    set ranked {}
-    dict for {clock_net members} $groups {
-      set indices [lmap member $members {lindex $member 0}]
-      set pin "[string map {\\ {}} [[lindex $members 0 1] getName]]/CLK"
-      set latency [expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : 0.0}]
-      lappend ranked [list [lindex $indices [expr {[llength $indices] / 2}]] $members $latency]
-    }
-    set ranked [lsort -integer -index 0 $ranked]
+  # ring branches
+  # The ring tree parts at the port into the free branch, behind its delay buffers, and the two
+  # clock gates, which share only the root buffer. A hop between branches gets almost no clock
+  # reconvergence credit and needs hold delay even where both clocks arrive together, so chain 0
+  # runs through one branch after the other, the latest first, and crosses between them twice.
+  set groups [dict create]
+  set index 0
+  foreach register $order {
+    dict lappend groups [[[$register findITerm CLK] getNet] getName] [list $index $register]
+    incr index
+  }
+  set branches [dict create]
+  dict for {clock_net members} $groups {
+    set indices [lmap member $members {lindex $member 0}]
+    set pin "[string map {\\ {}} [[lindex $members 0 1] getName]]/CLK"
+    set latency [expr {[dict exists $arrivals $pin] ? [dict get $arrivals $pin] : 0.0}]
+    set branch [expr {$chain == 0 ? [clock_gate_of [$block findNet $clock_net]] : "all"}]
+    dict lappend branches $branch [list [lindex $indices [expr {[llength $indices] / 2}]] $members $latency]
+  }
+  set branch_order {}
+  dict for {branch entries} $branches {
+    set latencies [lmap entry $entries {lindex $entry 2}]
+    lappend branch_order [list $branch [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+  }
+  set branch_order [lsort -real -decreasing -index 1 $branch_order]
 
-    # A hop into a group clocked more than 10 ps later than the current one needs hold delay, so
-    # the next group is the first of the following four that avoids it, else the least late.
-    set sequence {}
-    set current ""
+  # A hop into a group clocked more than 10 ps later than the current one needs hold delay, so
+  # the next group is the first of the following four that avoids it, else the least late.
+  set sequence {}
+  set current ""
+  foreach entry $branch_order {
+    set ranked [lsort -integer -index 0 [dict get $branches [lindex $entry 0]]]
     while {[llength $ranked]} {
       set pick 0
       if {$current ne ""} {
@@ -403,78 +458,90 @@ for {set chain 0} {$chain < 8} {incr chain} {
       set current [lindex $ranked $pick 2]
       set ranked [lreplace $ranked $pick $pick]
     }
-
-    set new_order {}
-    lassign [[[lindex $order 0] findITerm SI] getAvgXY] found x y
-    foreach entry $sequence {
-      set members [lmap member [lindex $entry 1] {lindex $member 1}]
-      while {[llength $members]} {
-        set nearest 0
-        set best -1
-        set index 0
-        foreach member $members {
-          lassign [[$member findITerm SI] getAvgXY] found member_x member_y
-          set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
-          if {$best < 0 || $distance < $best} {
-            set best $distance
-            set nearest $index
-          }
-          incr index
-        }
-        set register [lindex $members $nearest]
-        lappend new_order $register
-        set members [lreplace $members $nearest $nearest]
-        lassign [[$register findITerm QN] getAvgXY] found x y
-      }
-    }
-    set last [expr {[llength $new_order] - 1}]
-    set index $last
-    while {$index > 0 && [is_first_stage [lindex $new_order $index]]} {
-      incr index -1
-    }
-    if {$index != $last} {
-      set moved [lindex $new_order $index]
-      lset new_order $index [lindex $new_order $last]
-      lset new_order $last $moved
-    }
-
-    set head_net [[[lindex $order 0] findITerm SI] getNet]
-    set old_drivers {}
-    foreach register $order {
-      set pin [$register findITerm SI]
-      set driver [driver_of [$pin getNet]]
-      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        lappend old_drivers [$driver getInst]
-      }
-      $pin disconnect
-    }
-    set previous $head_net
-    foreach register $new_order {
-      [$register findITerm SI] connect $previous
-      set previous [[$register findITerm QN] getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$register getName]_qn"]
-        [$register findITerm QN] connect $previous
-      }
-    }
-    $end_pin disconnect
-    $end_pin connect $previous
-    foreach driver [lsort -unique $old_drivers] {
-      if {[$block findInst [$driver getName]] ne "NULL"} {
-        incr buffers_removed [remove_unloaded $driver]
-      }
-    }
-    set order $new_order
   }
+
+  set new_order {}
+  lassign [[[lindex $order 0] findITerm SI] getAvgXY] found x y
+  foreach entry $sequence {
+    set members [lmap member [lindex $entry 1] {lindex $member 1}]
+    while {[llength $members]} {
+      set nearest 0
+      set best -1
+      set index 0
+      foreach member $members {
+        lassign [[$member findITerm SI] getAvgXY] found member_x member_y
+        set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+        if {$best < 0 || $distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+        incr index
+      }
+      set register [lindex $members $nearest]
+      lappend new_order $register
+      set members [lreplace $members $nearest $nearest]
+      lassign [[$register findITerm QN] getAvgXY] found x y
+    }
+  }
+
+  # chain end
+  # A synchroniser's first stage can go metastable in capture, so it never drives scan_out. Nor does
+  # a register whose output also reaches a block port, which the chain check reads as a fork.
+  set last [expr {[llength $new_order] - 1}]
+  set index $last
+  while {$index > 0 && ([is_first_stage [lindex $new_order $index]] ||
+                        [reaches_port [[[lindex $new_order $index] findITerm QN] getNet]])} {
+    incr index -1
+  }
+  if {$index != $last} {
+    set moved [lindex $new_order $index]
+    lset new_order $index [lindex $new_order $last]
+    lset new_order $last $moved
+  }
+
+  set head_net [[[lindex $order 0] findITerm SI] getNet]
+  set old_drivers {}
+  foreach register $order {
+    set pin [$register findITerm SI]
+    set driver [driver_of [$pin getNet]]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend old_drivers [$driver getInst]
+    }
+    $pin disconnect
+  }
+  set previous $head_net
+  foreach register $new_order {
+    [$register findITerm SI] connect $previous
+    set previous [[$register findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$register getName]_qn"]
+      [$register findITerm QN] connect $previous
+    }
+  }
+  $end_pin disconnect
+  $end_pin connect $previous
+  foreach driver [lsort -unique $old_drivers] {
+    if {[$block findInst [$driver getName]] ne "NULL"} {
+      incr buffers_removed [remove_unloaded $driver]
+    }
+  }
+  set order $new_order
 
   set changes 0
   set late 0
+  set gate_changes 0
+  set chain_after 0.0
   for {set index 1} {$index < [llength $order]} {incr index} {
     set from [lindex $order [expr {$index - 1}]]
     set to [lindex $order $index]
-    set hop_after [expr {$hop_after + [hop_length [$from findITerm QN] [$to findITerm SI]]}]
-    if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+    set chain_after [expr {$chain_after + [hop_length [$from findITerm QN] [$to findITerm SI]]}]
+    set from_net [[$from findITerm CLK] getNet]
+    set to_net [[$to findITerm CLK] getNet]
+    if {$from_net ne $to_net} {
       incr changes
+      if {[clock_gate_of $from_net] ne [clock_gate_of $to_net]} {
+        incr gate_changes
+      }
       set from_pin "[string map {\\ {}} [$from getName]]/CLK"
       set to_pin "[string map {\\ {}} [$to getName]]/CLK"
       if {[dict exists $arrivals $from_pin] && [dict exists $arrivals $to_pin] &&
@@ -483,9 +550,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
       }
     }
   }
+  set hop_after [expr {$hop_after + $chain_after}]
   set domain [expr {$chain == 0 ? "ring_clk" : "clk"}]
-  puts $report [format "chain %d  %-8s  %5d registers  first %s  last %s  clock net changes %d, %d to a later clock" \
-    $chain $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] $changes $late]
+  puts $report [format "chain %d  %-8s  %5d registers  first %s  last %s  clock net changes %d, %d to a later clock, %d to another clock gate  hops %.0f um (%.0f before)" \
+    $chain $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] $changes $late \
+    $gate_changes $chain_after $chain_before]
 }
 close $report
 puts [exec cat $build/scan_chains.rpt]

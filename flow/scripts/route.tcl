@@ -8,6 +8,18 @@ foreach {name default} {BUILD build/ordos_dpr FLOW_HOME /opt/orfs/flow THREADS 8
 source [file join [file dirname [info script]] load.tcl]
 read_db $build/4_cts.odb
 source $platform/setRC.tcl
+
+# layer RC for this block
+# The kit's values come from other designs and read 30 to 40% more wire capacitance than the
+# flow's own extraction of this block, most on the sparse upper layers, where long nets such as
+# the clock roots and the scan_en tree run. These are least-squares fits of run 15's routed
+# extraction (SS) over every signal net's routed length per layer.
+set_layer_rc -layer M2 -resistance 2.972E-02 -capacitance 1.690E-01
+set_layer_rc -layer M3 -resistance 3.128E-02 -capacitance 1.336E-01
+set_layer_rc -layer M4 -resistance 1.803E-02 -capacitance 1.648E-01
+set_layer_rc -layer M5 -resistance 1.898E-02 -capacitance 1.183E-01
+set_layer_rc -layer M6 -resistance 1.186E-02 -capacitance 1.575E-01
+set_layer_rc -layer M7 -resistance 1.250E-02 -capacitance 1.174E-01
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
@@ -40,7 +52,8 @@ global_route -end_incremental -congestion_report_file [file join $build 5_route_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
 # On release 1.0's database, 1% of the endpoints near their hold limit lost more than 12 ps
-# between this estimate and the routed extraction, most of them at the fakeram pins.
+# between the kit's estimate and the routed extraction, most of them at the fakeram pins. With the
+# fitted layer RC, run 15's 1% loss is 6.5 ps, so the margin stays.
 repair_timing -hold -hold_margin 12
 global_route -start_incremental
 detailed_placement
@@ -54,14 +67,15 @@ if {[check_antennas]} {
 }
 
 # routing gate
-# Detailed routing takes most of the run, so it starts only from a global route that is close.
-# The worst setup paths here are scan_en into the ring domain under its set_max_delay bound, which
-# run 13 read at -4.4 ps on this estimate and +67.8 ps at sign-off, so the gate allows 40 ps.
+# Detailed routing takes most of the run, so it starts only from a global route that meets timing.
+# With the fitted layer RC the scan_en paths into the ring domain still read about 26 ps low,
+# since the estimate does not model the wider spacing of the clock roots, and no other class of
+# endpoint reads more than 10 ps optimistic, so no allowance is kept.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Global route: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
 write_db $build/5_1_grt.odb
-if {$setup_slack < -40 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0} {
   error "timing too far from closure at global route"
 }
 

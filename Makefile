@@ -26,7 +26,7 @@ RTL := $(wildcard $(RTL_DIR)/*.sv)
 SDC := constraints/ordos_dpr.sdc constraints/ordos_dpr_shift.sdc
 SETUP := flow/scripts/load.tcl
 
-.PHONY: all synth floorplan pdn scan place cts route eco final check_floorplan check_floorplan_cases check_supply \
+.PHONY: all synth floorplan pdn scan place cts route eco final check_floorplan check_floorplan_cases check_spares check_supply \
 	ci ci_function ci_layout signoff own_checks picture handoff clean FORCE
 
 # content stamps
@@ -78,7 +78,8 @@ $(STAMPS)/scan: $(BUILD)/2_pdn.odb flow/scripts/scan.tcl flow/scripts/scan_trace
 $(BUILD)/2_scan.odb: $(STAMPS)/scan
 	$(OPENROAD) flow/scripts/scan.tcl 2>&1 | tee $(BUILD)/2_scan.log
 
-$(STAMPS)/place: $(BUILD)/2_scan.odb flow/scripts/place.tcl $(SETUP) $(SDC) FORCE
+$(STAMPS)/place: $(BUILD)/2_scan.odb flow/scripts/place.tcl flow/scripts/spare_plan.tcl flow/scripts/spare_plan.py \
+		$(SETUP) $(SDC) FORCE
 	@$(STAMP)
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
@@ -104,7 +105,8 @@ $(STAMPS)/eco: $(BUILD)/5_route.odb flow/scripts/eco.tcl flow/scripts/extract.tc
 $(BUILD)/5_eco.odb: $(STAMPS)/eco
 	$(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(BUILD)/5_eco.log
 
-$(STAMPS)/final: $(BUILD)/5_eco.odb flow/scripts/final.tcl $(SETUP) FORCE
+$(STAMPS)/final: $(BUILD)/5_eco.odb flow/scripts/final.tcl flow/scripts/stream.tcl flow/scripts/gds_fixed_time.py \
+		$(SETUP) FORCE
 	@$(STAMP)
 
 $(BUILD)/final.odb: $(STAMPS)/final
@@ -121,6 +123,10 @@ check_floorplan: $(BUILD)/3_place.odb
 
 check_floorplan_cases: $(BUILD)/3_place.odb
 	tests/check_floorplan_cases.sh $(BUILD)/3_place.odb
+
+# spare groups on the placed database
+check_spares: $(BUILD)/3_place.odb
+	DESIGN_FILE=$(BUILD)/3_place.odb $(OPENROAD) scripts/spare_check.tcl
 
 check_supply: $(BUILD)/3_place.odb
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) flow/scripts/check_supply.tcl
@@ -142,9 +148,9 @@ ci_function:
 
 ci_layout:
 	$(MAKE) -j 1 place
-	$(MAKE) -j 1 check_supply check_floorplan check_floorplan_cases
+	$(MAKE) -j 1 check_supply check_floorplan check_floorplan_cases check_spares
 	signoff run signoff/ordos_dpr.toml --early $(BUILD)/3_place.odb
-	tests/bad_inputs.sh slvt_share
+	tests/bad_inputs.sh slvt_share spare_check
 
 # The whole sign-off from a clean checkout: every stage to GDS, the sign-off command, the project's
 # own checks for the targets that the command does not measure, and the hand-off views.
@@ -162,6 +168,9 @@ own_checks: $(BUILD)/final.odb
 	DESIGN_FILE=$(BUILD)/final.odb $(OPENROAD) scripts/idle_power.tcl
 	$(OPENROAD) scripts/scan_shift/scan_shift.tcl
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
+	DESIGN_FILE=$(BUILD)/final.odb $(OPENROAD) scripts/spare_check.tcl
+	DESIGN_FILE=$(BUILD)/final.odb GDS_FILE=$(BUILD)/final.gds $(OPENROAD) scripts/gds_repeat.tcl
+	tests/bad_inputs.sh gds_repeat
 
 # hand-off views for integration
 # The views are written afresh, and handoff/work keeps the power simulation between runs.

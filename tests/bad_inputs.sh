@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=build/ordos_dpr
 work=$build/tests
 cases=tests/cases
-openroad="openroad -no_init -no_splash -exit -threads 4"
+openroad="openroad -no_init -no_splash -exit -threads ${THREADS:-4}"
 mkdir -p "$work"
 passed=0
 failed=0
@@ -54,7 +54,7 @@ derive() {
   fi
 }
 
-# Groups named on the command line run, else all three. The idle power and scan shift groups
+# Groups named on the command line run, else the first three. The idle power and scan shift groups
 # simulate a changed copy of the flow's database, which takes several minutes each.
 groups=${*:-slvt_share idle_power scan_shift}
 
@@ -84,6 +84,34 @@ for group in $groups; do
         expect_failure scan_shift_broken_chain "chain 3: .* expected" \
           env DESIGN_FILE=$work/scan_shift_broken_chain.odb WORK_DIR=$work/scan_shift_broken_chain \
           $openroad scripts/scan_shift/scan_shift.tcl
+      fi
+      if derive scan_shift_unprefixed_spare $cases/scan_shift_unprefixed_spare/add_group.tcl \
+          "$(latest '2_scan.odb' '[3-9]_*.odb')"; then
+        expect_failure scan_shift_unprefixed_spare "SCAN SHIFT FAIL: .* scan flops without the spare_ prefix" \
+          env DESIGN_FILE=$work/scan_shift_unprefixed_spare.odb WORK_DIR=$work/scan_shift_unprefixed_spare \
+          $openroad scripts/scan_shift/scan_shift.tcl
+      fi
+      if derive scan_shift_clocked_spare $cases/scan_shift_clocked_spare/add_group.tcl \
+          "$(latest '2_scan.odb' '[3-9]_*.odb')"; then
+        expect_failure scan_shift_clocked_spare "SCAN SHIFT FAIL: spare .*/CLK is on a clock net" \
+          env DESIGN_FILE=$work/scan_shift_clocked_spare.odb WORK_DIR=$work/scan_shift_clocked_spare \
+          $openroad scripts/scan_shift/scan_shift.tcl
+      fi
+      ;;
+    spare_check)
+      expect_failure spare_check_missing "spare_check FAIL: no database" \
+        env DESIGN_FILE=$work/missing.odb $openroad scripts/spare_check.tcl
+      expect_failure spare_check_none "spare_check FAIL: the database holds no spare groups" \
+        env DESIGN_FILE=$build/2_scan.odb $openroad scripts/spare_check.tcl
+      if derive spare_check_reach $cases/spare_check_reach/remove_groups.tcl "$(latest '3_place.odb')"; then
+        expect_failure spare_check_reach "from a whole group, above" \
+          env DESIGN_FILE=$work/spare_check_reach.odb $openroad scripts/spare_check.tcl
+      fi
+      ;;
+    gds_repeat)
+      if derive gds_repeat_stamped $cases/gds_repeat_stamped/stamped_copy.tcl "$build/final.odb"; then
+        expect_failure gds_repeat_stamped "gds_repeat FAIL: write 1 differs" \
+          env DESIGN_FILE=$build/final.odb GDS_FILE=$work/gds_repeat_stamped.gds $openroad scripts/gds_repeat.tcl
       fi
       ;;
     *)

@@ -18,11 +18,11 @@ foreach vt {L R SL} {
 }
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=ordos_dpr -rd in_def=$stream_def -rd in_files=$gds_files \
-  -rd seal_file= -rd out_file=$stream_gds.stamped -rd tech_file=$stream_folder/final.lyt -rd layer_map= \
+  -rd seal_file= -rd out_file=[file rootname $stream_gds]_stamped.gds -rd tech_file=$stream_folder/final.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
 # The stream writer puts the time of writing into the library and structure headers, so the GDS is
 # written again with zero timestamps, and its checksum then depends on the layout alone.
-exec klayout -zz -rd source=$stream_gds.stamped -rd target=$stream_gds \
+exec klayout -zz -rd source=[file rootname $stream_gds]_stamped.gds -rd target=$stream_gds \
   -r [file join [file dirname [info script]] gds_fixed_time.py] >@ stdout 2>@ stderr
-file delete $stream_gds.stamped
+file delete [file rootname $stream_gds]_stamped.gds

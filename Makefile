@@ -169,6 +169,7 @@ own_checks: $(BUILD)/final.odb
 	$(OPENROAD) scripts/scan_shift/scan_shift.tcl
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
 	DESIGN_FILE=$(BUILD)/final.odb $(OPENROAD) scripts/spare_check.tcl
+	DESIGN_FILE=$(BUILD)/final.odb $(OPENROAD) scripts/spare_sizing.tcl
 	DESIGN_FILE=$(BUILD)/final.odb GDS_FILE=$(BUILD)/final.gds $(OPENROAD) scripts/gds_repeat.tcl
 	tests/bad_inputs.sh gds_repeat
 

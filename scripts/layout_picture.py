@@ -90,6 +90,7 @@ def layer(name, fill, frame, dither, width=1):
 # Layers listed later are drawn over earlier ones.
 cells = layer("standard cells", 0xbababa, 0xbababa, 0)
 holds = layer("hold buffers", 0xe07b00, 0xe07b00, 0)
+spare_shapes = layer("spare group", 0x1a9850, 0x0b5d2e, 0, 2)
 band_shapes = layer("hold-buffer band", 0xe07b00, 0xb05a00, 5, 1)
 strip_shapes = layer("lane strip", 0x7a3fb0, 0x7a3fb0, 9, 1)
 macro_shapes = layer("macro", 0xdde7f5, 0x1f3f7f, 0, 2)
@@ -107,18 +108,27 @@ if boundary is None:
 macro_masters = {master for _, master, _ in macros}
 skipped = re.compile(r"^(FILLER|TAPCELL)")
 placed = set()
+spares = {}
 for cell in layout.each_cell():
     if not cell.shapes(boundary).is_empty() and not skipped.match(cell.name) and cell.name not in macro_masters:
         placed.add(cell.cell_index())
 for inst in design.each_inst():
     if inst.cell_index not in placed:
         continue
-    if str(inst.property(1) or "").startswith("hold"):
+    name = str(inst.property(1) or "")
+    if name.startswith("hold"):
         holds.insert(inst.bbox())
+    elif name.startswith("spare_"):
+        group = name.split("_")[1]
+        spares[group] = spares.get(group, pya.DBox()) + inst.dbbox()
     else:
         cells.insert(inst.bbox())
 if cells.is_empty():
     raise RuntimeError("no placed cells in %s" % gds)
+
+# Spare groups are about 3.7 x 0.5 um, so each is drawn 1 um larger all round to stay visible.
+for box in spares.values():
+    spare_shapes.insert(box.enlarged(1.0, 1.0))
 
 # text
 # The view's raster font has lower case, which the instance names need. It is about 8 px a
@@ -234,7 +244,7 @@ text(text_shapes, "Final GDS with macro and blockage boxes from the database. Su
 
 # legend
 legend = [("macro", "macro (instance, master)"), ("standard cells", "standard cells"),
-          ("hold buffers", "hold buffers"), ("hold-buffer band", "hold-buffer band"),
+          ("hold buffers", "hold buffers"), ("spare group", "spare group"), ("hold-buffer band", "hold-buffer band"),
           ("lane strip", "lane strip (partial blockage)"), ("pin", "pin")]
 x = die.left
 y = die.bottom - gap - 2.2 * line_pitch
@@ -267,5 +277,5 @@ area = pya.DBox(die.left - side, die.bottom - gap - 3.2 * line_pitch, die.right 
                 die.top + gap + 4.5 * line_pitch)
 height_px = round(width_px * area.height() / area.width())
 view.save_image_with_options(png, width_px, height_px, 0, 3, 1.0 / 3, area, False)
-print("%s: %d x %d px, %d macros, %d bands, %d cells, %d hold buffers"
-      % (png, width_px, height_px, len(macros), len(bands), cells.size(), holds.size()))
+print("%s: %d x %d px, %d macros, %d bands, %d cells, %d hold buffers, %d spare groups"
+      % (png, width_px, height_px, len(macros), len(bands), cells.size(), holds.size(), len(spares)))

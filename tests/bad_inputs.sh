@@ -1,5 +1,5 @@
 #!/bin/sh
-# Bad inputs for the SLVT share, idle power and scan shift scripts, each of which must fail
+# Bad inputs for the project's own scripts, each of which must fail
 set -u
 cd "$(dirname "$0")/.."
 
@@ -103,6 +103,8 @@ for group in $groups; do
         env DESIGN_FILE=$work/missing.odb $openroad scripts/spare_check.tcl
       expect_failure spare_check_none "spare_check FAIL: the database holds no spare groups" \
         env DESIGN_FILE=$build/2_scan.odb $openroad scripts/spare_check.tcl
+      expect_failure spare_sizing_none "spare_sizing FAIL: the spares cannot serve the change" \
+        env DESIGN_FILE=$build/2_scan.odb $openroad scripts/spare_sizing.tcl
       if derive spare_check_reach $cases/spare_check_reach/remove_groups.tcl "$(latest '3_place.odb')"; then
         expect_failure spare_check_reach "from a whole group, above" \
           env DESIGN_FILE=$work/spare_check_reach.odb $openroad scripts/spare_check.tcl

@@ -11,7 +11,9 @@ set removed 0
 dict for {group members} [spare_plan::groups $block] {
   set box [[dict get $members tie] getBBox]
   if {abs([spare_plan::um [$box xMin]] - $centre_x) + abs([spare_plan::um [$box yMin]] - $centre_y) < 45} {
+    [[[dict get $members tie] findITerm L] getNet] setDoNotTouch 0
     dict for {kind inst} $members {
+      $inst setDoNotTouch 0
       odb::dbInst_destroy $inst
     }
     incr removed

@@ -168,6 +168,7 @@ own_checks: $(BUILD)/final.odb
 	DESIGN_FILE=$(BUILD)/final.odb $(OPENROAD) scripts/idle_power.tcl
 	$(OPENROAD) scripts/scan_shift/scan_shift.tcl
 	CHECK_DB=$(BUILD)/3_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
+	CHECK_DB=$(BUILD)/4_cts.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
 	DESIGN_FILE=$(BUILD)/final.odb $(OPENROAD) scripts/spare_check.tcl
 	DESIGN_FILE=$(BUILD)/final.odb $(OPENROAD) scripts/spare_sizing.tcl
 	DESIGN_FILE=$(BUILD)/final.odb GDS_FILE=$(BUILD)/final.gds $(OPENROAD) scripts/gds_repeat.tcl

@@ -129,15 +129,26 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# area
+# area and cell counts
+# Hold repair uses the HB delay cells alone, so they count as hold cells.
 set cell_area 0.0
+set counts [dict create logic 0 hold 0 spare 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
     continue
   }
   set cell_area [expr {$cell_area + [$um [$master getWidth]] * [$um [$master getHeight]]}]
+  if {[spare_plan::is_spare $inst]} {
+    dict incr counts spare
+  } elseif {[string match HB* [$master getName]]} {
+    dict incr counts hold
+  } else {
+    dict incr counts logic
+  }
 }
+puts [format "Placed cells %d (fill and taps aside): logic %d, hold cells %d, spares %d" \
+  [tcl::mathop::+ {*}[dict values $counts]] [dict get $counts logic] [dict get $counts hold] [dict get $counts spare]]
 set share [expr {100.0 * $spare_area / $cell_area}]
 puts [format "Spare groups %d (%d whole), %d cells of which %d flops, %.2f um2 of %.1f um2 standard-cell area (%.2f%%)" \
   [dict size $groups] [llength $centres] $spare_cells $spare_flops $spare_area $cell_area $share]

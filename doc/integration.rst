@@ -201,6 +201,31 @@ chain report in the flow's build folder (``scan_chains.rpt``, written by the tre
 chain's length and its first and last register, and the order in between follows the scan input
 connections of the netlist.
 
+Spare cells
+===========
+
+From release 1.2 the block carries groups of spare cells for later changes in metal only (see
+*Ordos-DPR specification*, section *Spare cells*). They are ordinary cells in the routed netlists
+and the GDS, named ``spare_gNN_<kind>``, with every input tied low by the group's own tie cell and
+every output open. They add no port, no pin and no timing arc to the abstract and the timing
+models, and they draw only leakage. LVS of the instance compares them like any other cell.
+
+A later change is made on release 1.2's layout as a patch, and the base layers stay as they are:
+
+1. The base is rebuilt by ``make`` from the release 1.2 commit with its own stage scripts, and its
+   final GDS must give the SHA-256 recorded for release 1.2 before anything is patched.
+2. The patch reads the base's routed, filled database and maps the change onto spare gates and
+   flops chosen by distance. It takes the used spares' inputs off their tie nets and connects them.
+   No cell is added, removed, moved or resized.
+3. Only the nets that the patch touched are routed, with every other net held, so the change needs
+   new masks from V1 to M4 only.
+4. A spare that a patch uses leaves the spare set: the patch renames it out of the ``spare_``
+   prefix, so the project's checks count it as logic, and they still hold every unused spare tied
+   and open.
+
+The next planned change zeroes the disparity field where the confidence is 0, and takes about 15
+two-input gates and 10 inverters near the disparity FIFO under the north edge.
+
 Port budgets
 ============
 

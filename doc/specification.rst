@@ -474,6 +474,61 @@ east edges are on M4, and pins on the north and south edges on M5. Signals route
 clock on M4 to M7. The pin positions of run 7 are in the integration notes (*Ordos-DPR integration
 notes*, section *Pins*).
 
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a later functional change can be made in
+the metal layers alone. They are placed in groups, and each group holds what a small patch needs:
+
+=========  ===========================  =====
+Kind       Cell                         Count
+=========  ===========================  =====
+inverter   ``INVx1_ASAP7_75t_R``        3
+NAND       ``NAND2x1_ASAP7_75t_R``      1
+NOR        ``NOR2x1_ASAP7_75t_R``       1
+AND        ``AND2x2_ASAP7_75t_R``       1
+OR         ``OR2x2_ASAP7_75t_R``        1
+XOR        ``XOR2x2_ASAP7_75t_R``       1
+AOI        ``AOI21x1_ASAP7_75t_R``      1
+OAI        ``OAI21x1_ASAP7_75t_R``      1
+buffer     ``BUFx2_ASAP7_75t_L``        1
+scan flop  ``SDFHx1_ASAP7_75t_L``       2
+tie        ``TIELOx1_ASAP7_75t_L``      1
+=========  ===========================  =====
+
+The gates take the threshold of most of the logic and the flops that of the block's own flops. The
+mix follows the change planned next, which zeroes the disparity field where the confidence is 0.
+It takes about 15 two-input gates and 10 inverters near the disparity output registers, so four or
+five groups serve it. A group is 1.72 um2, about 6.4 um of row, and is placed as two abutted rows
+with the flops in the upper one.
+
+Every input of a group, the flops' ``CLK``, ``D``, ``SI`` and ``SE`` included, is tied low by the
+group's own tie cell, and every output is open. The flops are on no clock net and no scan chain
+until a patch connects them. Every cell of a group is named ``spare_gNN_<kind>``, and the
+project's floorplan, scan and scan-shift checks count these cells apart by the ``spare_`` prefix.
+The groups are fixed (``FIRM``) once legalized, and the gates, the tie cells and the tie nets are
+marked dont-touch, so no repair resizes, buffers or moves them. The flops are not marked, because
+a dont-touch flop stops the clock tree builder; they have no timing path, so no repair touches
+them either, and the spare check confirms their cell and place on the routed database.
+
+The groups are placed in the placement stage, after global placement and the tie-cell repair and
+before the first legalization. Every point of the rows must lie within 30 um (Manhattan) of a
+whole group. Over the units where a change is most likely (the output stage, the refinement and
+argmin, the merge, and the configuration and ring status logic), the groups stand twice as dense,
+which shortens the reach by the square root of two to 21.2 um. Those units are found from the
+placed registers: a 10 um bin with 8 or more of their registers counts as theirs. The stage then
+covers the rows greedily. Candidate sites lie every 3 um on every 12th row, and each step takes
+the site that reaches the most uncovered points, and among sites within 2% of the best, the one
+with the least placed cell area around it. The plan keeps 2 um of each reach for legalization and
+takes bins with half the registers as the units' own, so the routed block still meets both reaches.
+The sites avoid the hold-buffer bands and the middle half of the lane strip by a group's half size
+and a margin. Points in the strip's middle are reached from groups on both sides of it.
+
+``scripts/spare_check.tcl`` measures the kinds, ties, reach and area on a placed or routed
+database and fails on a database without spares, on a missing kind, a driven output or an untied
+input, on a group in a band or in the strip's middle, on a point out of reach, or on spare area
+above 2% of the standard-cell area.
+
 Power grid
 ----------
 

@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 build=build/ordos_dpr
 work=$build/tests
 cases=tests/cases
-openroad="openroad -no_init -no_splash -exit -threads ${THREADS:-4}"
+# The flow's shared settings read the build folder, kit and thread count from the environment.
+openroad="env BUILD=$build FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} THREADS=${THREADS:-4} openroad -no_init -no_splash -exit -threads ${THREADS:-4}"
 mkdir -p "$work"
 passed=0
 failed=0

@@ -99,7 +99,8 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(BUILD)/5_route.log
 
 # The ECO repairs what extraction of the routed wires shows, and routes the changed nets again.
-$(STAMPS)/eco: $(BUILD)/5_route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl $(SETUP) $(SDC) FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl \
+		flow/scripts/drc_markers.tcl flow/scripts/extract.tcl $(SETUP) $(SDC) FORCE
 	@$(STAMP)
 
 $(BUILD)/5_eco.odb: $(STAMPS)/eco

@@ -7,7 +7,7 @@ with its own pixel clock, register ring, resets and eight scan chains, and the t
 nothing inside. The ports and their behaviour are in *Ordos-DPR interface*, and the block's own
 layout is in *Ordos-DPR specification*, section *Physical design*.
 
-Measured figures come from run 15, the release 1.1 run (run record *Recovery*), where the text says so.
+Measured figures come from run 17, the release 1.2 run (run record *Spares*), where the text says so.
 Figures marked run 7 come from an earlier routed run of the same floorplan (run record *First whole
 pass and the clock leaves*), built in ``build/prelim``, a build folder other than the release's, and
 without the ECO stage. Pin and strap positions, chain lengths and latency do not differ between the
@@ -116,10 +116,10 @@ east, and MX mirrors the M8 straps the same way, putting VDD below VSS. An ISP m
 with a mirrored instance if it swaps the pair order over that instance.
 
 The static IR drop limit is 3% of 0.63 V per rail, measured from the supply to every cell. Sign-off
-of the block alone, fed ideally at its M9 pins, reads 0.97% (6.11 mV) on VDD and 0.96% (6.02 mV) on
-VSS at 63.5 mW (run 15). The block draws about 101 mA at that power, and its drop grows in proportion.
-The ISP grid from its supply to each instance's M9 straps may therefore drop at most 2.03%
-(12.8 mV) on VDD and 2.04% (12.9 mV) on VSS while it delivers 101 mA to each instance. These
+of the block alone, fed ideally at its M9 pins, reads 0.99% (6.26 mV) on VDD and 0.96% (6.02 mV) on
+VSS at 63.5 mW (run 17). The block draws about 101 mA at that power, and its drop grows in proportion.
+The ISP grid from its supply to each instance's M9 straps may therefore drop at most 2.01%
+(12.6 mV) on VDD and 2.04% (12.9 mV) on VSS while it delivers 101 mA to each instance. These
 figures rest on the SRAM power estimates below.
 
 Clocks, rings and resets
@@ -141,8 +141,8 @@ No signal passes between the instances unless the rings are chained.
 
 The port budgets are counted from the mean clock arrival at the block's registers, so the ISP tree
 must balance the ISP's port registers against the block's registers, not against its clock pins.
-In run 15 the mean register arrival after the ``clk`` pin is 310.7 ps at SS, 234.8 ps at TT and
-193.5 ps at FF, and after the ``ring_clk`` pin 216.8, 160.2 and 129.7 ps.
+In run 17 the mean register arrival after the ``clk`` pin is 312.2 ps at SS, 236.0 ps at TT and
+194.5 ps at FF, and after the ``ring_clk`` pin 216.5, 160.2 and 129.8 ps.
 
 Register rings
 --------------
@@ -190,13 +190,15 @@ Chains       Clock port  Registers    Output after a load
 
 Every scan input takes the previous register's inverted output, so a chain of odd length returns
 its pattern inverted. The counts are those of every run since run 7, and the scan shift simulation
-of run 15 on the routed netlist passes on every chain. The longest chain sets the load at 1,115
+of run 17 on the routed netlist passes on every chain. The longest chain sets the load at 1,115
 cycles, 11.2 us at 100 MHz, and the two instances shift in parallel.
 
 From release 1.1 on, chains 1 to 7 are stitched again after the clock tree is built, so that
 neighbours share a leaf clock net (see *Ordos-DPR specification*, section *Scan*). The lengths are
 unchanged, and the registers of each chain are the same, but their order and the first and last
-register differ from release 1.0's. Patterns must be generated from the release's own netlist. The
+register differ from release 1.0's. From release 1.2 on, chain 0 is stitched again too, one gated
+branch of the ring tree at a time, so its order differs from release 1.1's. The spare flops are on
+no chain. Patterns must be generated from the release's own netlist. The
 chain report in the flow's build folder (``scan_chains.rpt``, written by the tree stage) gives each
 chain's length and its first and last register, and the order in between follows the scan input
 connections of the netlist.
@@ -248,9 +250,9 @@ Ports                                          Clock       ISP       Note
 =============================================  ==========  ========  ================================
 
 ``rgb_tready`` and ``dmap_tready`` act in the cycle they are seen, so the ISP's own ready logic must
-deliver them within its 425 and 520 ps. Run 15 meets every port budget at every corner. Its worst
-setup path at SS is into the RGB output register, at +30.1 ps, and the worst from ``dmap_tready``
-has +39.8 ps. Port register skew at SS is 37.7 ps against 47.2 ps (see *Ordos-DPR specification*, section *Clock structure*).
+deliver them within its 425 and 520 ps. Run 17 meets every port budget at every corner. Its worst
+setup path at SS runs from ``dmap_tready`` into ``u_output.dmap_tlast``, at +23.5 ps. Port register
+skew at SS is 38.0 ps against 47.2 ps (see *Ordos-DPR specification*, section *Clock structure*).
 
 Stream latency
 ==============
@@ -271,15 +273,15 @@ Power
 =====
 
 Power per instance at SS (0.63 V, 100 C), from gate-level activity of the routed netlist with
-extracted parasitics (run 15, the hand-off power reports ``power/load_power.rpt`` and
+extracted parasitics (run 17, the hand-off power reports ``power/load_power.rpt`` and
 ``power/idle_power.rpt``):
 
 ===============================================  ==========  ==========
 Part                                             Full load   Idle
 ===============================================  ==========  ==========
 Standard cells, internal and switching           19.8 mW     0.22 mW
-Clock tree (buffers and gates)                   9.07 mW     1.13 mW
-Standard cells, leakage                          0.75 mW     0.98 mW
+Clock tree (buffers and gates)                   9.10 mW     1.16 mW
+Standard cells, leakage                          0.74 mW     0.97 mW
 SRAMs, typical Liberty views                     13.7 mW     0.77 mW
 SRAMs, specification's estimate                  20.0 mW     20.0 mW
 Total with the estimate                          49.6 mW     22.3 mW
@@ -304,30 +306,30 @@ Hand-off
 ========
 
 ``make handoff`` builds the hand-off views from the final database into
-``build/ordos_dpr/handoff/``. None of them is committed. The release copies come from run 15.
+``build/ordos_dpr/handoff/``. None of them is committed. The release copies come from run 17.
 
 ===============================  ==================================================================  ============
 File                             Contents                                                            Made by
 ===============================  ==================================================================  ============
-``ordos_dpr.gds``                Layout of the final stage, SRAMs as empty cells                     run 15
-``ordos_dpr.lef``                Abstract: outline, signal pins on their edges and layers, VDD and   run 15
+``ordos_dpr.gds``                Layout of the final stage, SRAMs as empty cells                     run 17
+``ordos_dpr.lef``                Abstract: outline, signal pins on their edges and layers, VDD and   run 17
                                  VSS pins on the M8 and M9 straps, obstructions
-``ordos_dpr_SS.lib``             Timing model at SS, functional mode, both clocks                    run 15
-``ordos_dpr_FF.lib``             Timing model at FF, functional mode, both clocks                    run 15
-``ordos_dpr.v``                  Routed netlist without fill and taps                                run 15
-``ordos_dpr_pg.v``               Routed netlist with supply ports, for LVS                           run 15
-``ordos_dpr_SS.spef``            Extracted parasitics, SS                                            run 15
-``ordos_dpr_TT.spef``            Extracted parasitics, TT                                            run 15
-``ordos_dpr_FF.spef``            Extracted parasitics, FF                                            run 15
-``ordos_dpr_func.sdc``           Functional constraints for integration, port delays as numbers      run 15
-``ordos_dpr_shift.sdc``          Scan shift constraints for integration                              run 15
-``power/load_power.rpt``         Power at full load, SS: standard cells, clock tree, leakage, SRAMs  run 15
-``power/load.vcd.gz``            Activity of the full-load window                                    run 15
-``power/idle_power.rpt``         Power at idle, SS, split the same way                               run 15
-``power/idle.vcd.gz``            Activity of the idle window                                         run 15
-``readback.log``                 A fresh session that loads the LEF and both Liberty models and      run 15
+``ordos_dpr_SS.lib``             Timing model at SS, functional mode, both clocks                    run 17
+``ordos_dpr_FF.lib``             Timing model at FF, functional mode, both clocks                    run 17
+``ordos_dpr.v``                  Routed netlist without fill and taps                                run 17
+``ordos_dpr_pg.v``               Routed netlist with supply ports, for LVS                           run 17
+``ordos_dpr_SS.spef``            Extracted parasitics, SS                                            run 17
+``ordos_dpr_TT.spef``            Extracted parasitics, TT                                            run 17
+``ordos_dpr_FF.spef``            Extracted parasitics, FF                                            run 17
+``ordos_dpr_func.sdc``           Functional constraints for integration, port delays as numbers      run 17
+``ordos_dpr_shift.sdc``          Scan shift constraints for integration                              run 17
+``power/load_power.rpt``         Power at full load, SS: standard cells, clock tree, leakage, SRAMs  run 17
+``power/load.vcd.gz``            Activity of the full-load window                                    run 17
+``power/idle_power.rpt``         Power at idle, SS, split the same way                               run 17
+``power/idle.vcd.gz``            Activity of the idle window                                         run 17
+``readback.log``                 A fresh session that loads the LEF and both Liberty models and      run 17
                                  links a wrapper with two instances
-``MANIFEST.txt``                 Size and SHA-256 of every file above                                run 15
+``MANIFEST.txt``                 Size and SHA-256 of every file above                                run 17
 ===============================  ==================================================================  ============
 
 The kit has one set of extraction rules, which serves every corner (run 7's sign-off reads

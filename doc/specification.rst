@@ -375,16 +375,25 @@ about 48,500 cells with the hold buffers, and for 12 lanes about 46,100. The blo
 14 lanes, the count nearest the plan. The cost word then uses 224 of the 256 bits of ``u_cost0``,
 and ``u_cost1`` is not built.
 
-Run 15, the release 1.1 run, measured 47,175 standard cells synthesized and 47,625 placed and
-routed, fill and taps aside, so the block is 375 cells (0.8%) under the plan. It carries 1,003 hold
-cells. The estimate of 3,300 cells for the fakerams' hold was far off in both directions. Only 10 of
-the hold cells serve a fakeram pin, because the registers in front of the macros are clocked early
-enough, while run 13 (release 1.0, 50,663 placed cells) carried 4,062, of which 3,503 sat on scan
-hops between registers on different leaf clock nets. Stitching the chains along the built tree took
-most of those away (run record *Recovery*). Of run 15's hold cells, 537 serve scan inputs, 239 of
-them on chain 0, 388 serve functional paths between gated clock branches, 81 the input ports
-and 10 the fakeram pins (a cell that serves two classes counts in both). The clock tree adds about
-740 buffers and gates, which the estimate left out.
+Run 17, the release 1.2 run, measured 47,175 standard cells synthesized and 48,157 placed and
+routed, fill and taps aside, so the block is 157 cells (0.3%) over the plan:
+
+==============================  ======  =======================================================
+Placed cells                    Run 17  Note
+==============================  ======  =======================================================
+logic                           46,567  synthesized cells, scan, clock tree, ties and repair
+hold cells                      876     ``HB*`` delay cells from the tree, route and ECO stages
+spares                          714     51 groups (see *Spare cells*)
+all                             48,157  against 47,625 in run 15 (release 1.1)
+==============================  ======  =======================================================
+
+The estimate of 3,300 cells for the fakerams' hold was far off in both directions. Few hold cells
+serve a fakeram pin, because the registers in front of the macros are clocked early enough, while
+run 13 (release 1.0, 50,663 placed cells) carried 4,062, of which 3,503 sat on scan hops between
+registers on different leaf clock nets. Stitching the chains along the built tree took most of
+those away (run record *Recovery*), and ordering chain 0 the same way took the 239 cells of its
+hops in release 1.1 (run record *Spares*). The clock tree adds about 740 buffers and gates, which
+the estimate left out.
 
 Outline
 -------
@@ -527,7 +536,10 @@ and a margin. Points in the strip's middle are reached from groups on both sides
 ``scripts/spare_check.tcl`` measures the kinds, ties, reach and area on a placed or routed
 database and fails on a database without spares, on a missing kind, a driven output or an untied
 input, on a group in a band or in the strip's middle, on a point out of reach, or on spare area
-above 2% of the standard-cell area.
+above 2% of the standard-cell area. Run 17 (release 1.2) placed 51 groups, 714 cells or 87.7 um2,
+which is 1.19% of the routed standard-cell area, with a worst reach of 29.3 um, and 20.0 um over the
+likely-change units. The four groups within 20 um of the disparity output registers hold 20
+two-input gates and 12 inverters for the planned change (``scripts/spare_sizing.tcl``).
 
 Power grid
 ----------
@@ -606,13 +618,16 @@ lane 12 saw 69.0 ps. With the gate split and the trimmed delay buffers, the tree
 puts every port register between 35.4 ps before and 33.1 ps after the mean (336.1 to 404.6 ps,
 placement parasitics), with a worst clock pin slew of 44.5 ps at SS. After routing, sign-off of
 run 13 reads a port skew of 39.4 ps at SS, with no port register over, and a worst clock pin slew
-of 40.6 ps at TT, and run 15 (release 1.1) reads 37.7 ps and 43.7 ps.
+of 40.6 ps at TT, run 15 (release 1.1) reads 37.7 ps and 43.7 ps, and run 17 (release 1.2)
+reads 38.0 ps and 43.3 ps.
 
 Hold is repaired at FF after the tree, with the bands opened and the ``HB*xp67`` delay cells of RVT
 allowed. The fakerams need 50 ps of hold at every corner, and one delay cell gives about twice the
 delay of a ``BUFx2`` at FF. Each stage repairs hold to a margin that covers the loss of its own
 estimate against the routed extraction for 99% of the endpoints near their limit, 8 ps at the tree
-and 12 ps at global route. The ECO stage repairs to 3 ps on extracted parasitics, which give
+and 12 ps at global route. From release 1.2 the global route's estimate uses layer resistance and
+capacitance fitted to the block's own extraction, because the kit's table reads 9 to 46% more
+capacitance per unit length, most on M5 and M7 (run record *Spares*). The ECO stage repairs to 3 ps on extracted parasitics, which give
 sign-off's slacks, so its margin covers only the drift of its own reroute (run record *Recovery*). Each stage reads the SDC after its wires are estimated or extracted, because the port
 delays refer to the register nearest the mean clock arrival when the SDC is read.
 
@@ -639,8 +654,16 @@ clock arrives later. Each chain keeps its registers, which are grouped by the ne
 The groups keep the chain's old order, except that the next group is the first of the following
 four whose clock arrives no more than 10 ps after the current one, and inside a group each register
 is followed by the nearest one left. Registers on one leaf net have 13 to 20 ps of hold slack on
-the direct hop without any delay cell. Chain 0 keeps its first order. The tree stage rewrites the
-chain report with the new first and last registers, and the chain lengths do not change.
+the direct hop without any delay cell. The tree stage rewrites the chain report with the new first
+and last registers, and the chain lengths do not change.
+
+Chain 0 is stitched again too, one gated branch of the ring tree at a time. The ring tree splits at
+the port into a free branch behind delay buffers and the gated branches of ``u_ring``, so a hop from
+one branch to another sees the capture clock late unless the branches run from late to early. The
+branch with the latest mean clock arrival therefore comes first, and inside a branch the order is
+the one of the pixel chains. No chain ends on a register that also drives a port, because the
+chain's ``scan_out`` would then share that register's output with a port path. The spare flops are
+on no clock net and no chain (see *Spare cells*).
 
 The scan pins are placed on the south edge on M5. Chain 0's pins stand under the west strip, at
 x 14.17 um, and chains 1 to 7 follow evenly from the lanes' west edge to the east, moved clear of

@@ -185,3 +185,36 @@ standard-cell area without macros. A dash means the stage did not reach that fig
      - 0
      - 0 (sign-off)
      - `Recovery <07_recovery.rst>`_
+   * - 16
+     - 14
+     - trials on run 15's databases: spare groups placed on its scan-stage database and taken through the tree to global route, chain 0 restitched on its placement, the estimate's layer RC fitted on its routed database
+     - \-
+     - \-
+     - +9.3 (global route)
+     - 0
+     - +12.0 (global route)
+     - \-
+     - \-
+     - `Spares <08_spares.rst>`_
+   * - 17
+     - 14
+     - clean ``make signoff`` with spare cells, restarted at the timing ECO stage for its incremental route (release 1.2)
+     - 48,157
+     - 7,370
+     - +23.5 (sign-off)
+     - 0
+     - +6.2 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - `Spares <08_spares.rst>`_
+   * - 18
+     - 14
+     - timing ECO stage on run 17's routed database at 4 threads, incremental route with every other wire held, five trials
+     - \-
+     - \-
+     - +24.0 (extracted, own slew buffer)
+     - \-
+     - +6.2 (extracted, own slew buffer)
+     - \-
+     - 0 router violations in the three trials that ran to the end
+     - `Spares <08_spares.rst>`_

@@ -5,16 +5,16 @@ ordos_dpr,bench_idle_start_ns,10361.2
 ordos_dpr,bench_load_end_ns,9166.43
 ordos_dpr,bench_load_start_ns,2447.56
 ordos_dpr,bench_pixels_per_cycle,2
-ordos_dpr,cell_area_um2,7305.97
+ordos_dpr,cell_area_um2,7370.32
 ordos_dpr,core_area_um2,28993.9
 ordos_dpr,die_area_um2,30546.6
 ordos_dpr,excepted_endpoints,2030
 ordos_dpr,exceptions,19
-ordos_dpr,hold_slack_ns,0.004911
+ordos_dpr,hold_slack_ns,0.006203
 ordos_dpr,max_delays_ns,10.943
 ordos_dpr,period_ns,0.943
-ordos_dpr,power_mw,63.4645
-ordos_dpr,setup_slack_ns,0.030079
+ordos_dpr,power_mw,63.4843
+ordos_dpr,setup_slack_ns,0.023481
 ordos_dpr,synth_cells,47175
 ordos_dpr,timed_endpoints,43207
-ordos_dpr,wire_length_um,265318
+ordos_dpr,wire_length_um,265843

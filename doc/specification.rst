@@ -391,8 +391,8 @@ The estimate of 3,300 cells for the fakerams' hold was far off in both direction
 serve a fakeram pin, because the registers in front of the macros are clocked early enough, while
 run 13 (release 1.0, 50,663 placed cells) carried 4,062, of which 3,503 sat on scan hops between
 registers on different leaf clock nets. Stitching the chains along the built tree took most of
-those away (run record *Recovery*), and ordering chain 0 the same way took the 239 cells of its
-hops in release 1.1 (run record *Spares*). The clock tree adds about 740 buffers and gates, which
+those away (run record *Recovery*), and ordering chain 0 the same way took the tree stage's cells
+off its hops (run record *Spares*), where release 1.1 carried 239 in the routed block. The clock tree adds about 740 buffers and gates, which
 the estimate left out.
 
 Outline

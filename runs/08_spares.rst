@@ -281,9 +281,13 @@ endpoint at the route gate, so the fitted estimate stays pessimistic on those pa
 stage's extraction read setup 0.5 ps above sign-off's and the same hold. The first invocation,
 with every wire routed again in the ECO stage, had read +23.8 ps and +6.7 ps at sign-off.
 
-Run 17's stages from synthesis to the tree match run 16's trial figure for figure, and a second
-``make final`` of the same commit in another folder (the repeat) gave databases equal byte for
-byte with run 17's up to global route. @@REPEAT@@
+Run 17's stages from synthesis to global route match run 16's trial figure for figure. To see
+whether the base rebuilds exactly, a second ``make final`` at 8 threads ran beside run 17 from
+another clean clone of commit dadda1f with an empty build folder, at lower priority and paused for
+an hour and a half while memory was short. Its databases from the floorplan to the routed one were
+equal to run 17's byte for byte. It was then moved to commit 9a7438a like run 17, and its ECO and
+final stages gave the GDS SHA-256 ``7049b8ad1f4081c33ea121dbcab47c10a6625e364f687890f30b7e4ff9a9b50b``,
+the same as run 17's.
 
 Before and after
 ----------------

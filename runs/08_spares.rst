@@ -97,7 +97,23 @@ scan hop wire, all chains                   23,163 um    23,838 um
 setup and hold at the tree stage            +18.4, +2.8  +18.4, +2.8
 ==========================================  ===========  =========
 
-The longer wire of chain 0 is the price of following the branches. The same trial showed that run
+The longer wire of chain 0 is the price of following the branches. In run 17, the release run,
+``scripts/hold_classes.tcl`` on the final database counts 876 hold cells by what they feed:
+
+==========================  ======  ======
+Hold cells feed             Run 15  Run 17
+==========================  ======  ======
+scan ``SI``                 537     324
+a gate before register D    \-      311
+input port paths            81      83
+other logic or gates        \-      156
+fakeram pins or their gate  10      11
+register D directly         \-      5
+==========================  ======  ======
+
+Run 15's record gave only the totals above for its final database, 388 on functional paths in all.
+Of the 1,009 endpoints that run 17's hold cells serve, 20 are registers of the ring domain, where
+239 of run 15's cells sat on chain 0's hops. The same trial showed that run
 15's own tree-stage database fails the floorplan check: its chain 7 ended on
 ``u_output.rgb_tdata[54]``, which also drives its port through an inverter, so the check reads the
 chain as broken after 1,115 registers. Release 1.1's routed chains shift in the scan-shift

@@ -335,3 +335,25 @@ timing ECO stage                87 min, 4 cells  7.5 min, 1 cell  30 min (aim)
 Setup fell by 6.6 ps and still meets. The worst path moved from the RGB output registers in run 15
 to the ``dmap_tready`` port path, whose budget counts from the mean clock arrival. That arrival is
 312.2 ps at SS against 310.7 ps in run 15. The path was not traced further.
+
+What failed or went unchecked
+-----------------------------
+
+- The first invocation of run 17 failed in the own scripts, on the runner of a bad-input case,
+  not on the design (above). The second invocation was stopped unfinished.
+- The ECO trials A and D were stopped, trial E reads -5.3 ps after its forced repair with the cause
+  not traced, and no change of more than one cell was compared with a whole reroute (run 18).
+- The spare check, the floorplan check and the scan-shift check know a spare by its name prefix
+  alone. A patch that uses a spare must rename it out of the prefix, and a spare renamed by mistake
+  would count as logic.
+- Before the tree is built, the floorplan check sees only the port and clock-gate nets of each
+  clock, so a spare flop on a clock net is caught there only once it is on one of those nets.
+- The scan stage's test for a synchroniser's first stage does not see
+  ``u_ring.u_acknowledge_sync.meta``, which has an AND gate in front of its D pin. No chain ends
+  there in run 17, but the test would not stop one.
+- The route stage's comment gives the kit's excess capacitance as 30 to 40%. The per-layer fit
+  above gives 9 to 46%. The stage script is frozen with release 1.2, so the comment stays.
+- The tree stage still repairs setup on the kit's layer RC (``scan_en`` into the ring domain at
+  -138 ps before its repair, +25.8 ps at sign-off).
+- Run 16 ran on the build machine that was replaced before run 17. Its databases and logs are gone,
+  and its figures are the ones noted while it ran.

@@ -73,7 +73,7 @@ First review
    * - R9
      - Twelve pads a row limit throughput to 1.954 pixels a cycle.
      - medium
-     - Rows need no pads. Goals are 1.98 pixels and 0.99 disparities a cycle.
+     - Rows need no pads. Goals are two pixels and one disparity a cycle.
      - ``test=workload`` figures ``pixels_per_cycle`` and ``disparities_per_cycle``
    * - R10
      - No legal site for the second cost macro.

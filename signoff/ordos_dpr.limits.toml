@@ -67,11 +67,11 @@ output_ns = [0.0, 2.0]
 # throughput over a 1,024 x 16 frame, source always valid, sinks always ready
 [[goal]]
 figure = "bench_pixels_per_cycle"
-min = 1.98
+min = 2.0
 
 [[goal]]
 figure = "bench_disparities_per_cycle"
-min = 0.99
+min = 1.0
 
 # outline fixed at RTL freeze: die 214.056 x 142.704 um, 3:2 at 46% starting utilization
 [[goal]]

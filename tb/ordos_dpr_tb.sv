@@ -696,8 +696,8 @@ module ordos_dpr_tb;
     disparities = dmap_received / real'(dmap_last_cycle - dmap_first_cycle + 1);
     $display("FIGURE pixels_per_cycle %0.4f", pixels);
     $display("FIGURE disparities_per_cycle %0.4f", disparities);
-    if (pixels < 1.98) report_error($sformatf("%0.4f pixels a cycle, below 1.98", pixels));
-    if (disparities < 0.99) report_error($sformatf("%0.4f disparities a cycle, below 0.99", disparities));
+    if (pixels < 2.0) report_error($sformatf("%0.4f pixels a cycle, below 2", pixels));
+    if (disparities < 1.0) report_error($sformatf("%0.4f disparities a cycle, below 1", disparities));
 
     // idle with the clock running
     clocks(200);

@@ -132,7 +132,7 @@ Clocks
 Clock    Port          Use
 =======  ============  ======================================================================
 Pixel    ``clk``       943 ps, the camera port's ISP clock, never stopped during preview
-Ring     ``ring_clk``  5 ns, asynchronous to ``clk``
+Ring     ``ring_clk``  5 ns, asynchronous to ``clk``, may stop while no update is pending
 Scan     both          10 ns tester clock on ``clk`` and ``ring_clk`` in shift mode
 =======  ============  ======================================================================
 
@@ -261,13 +261,18 @@ With the source always valid and both sinks always ready, the disparity beat of 
 29 ``clk`` cycles after the input beat of that pair is taken. The RGB beat of the pair leaves
 ``2*N + 42`` cycles after it, where ``N = W/2`` is the number of pairs in a row. An RGB beat of row
 ``y`` therefore leaves 13 cycles after the disparity beat of the same column in row ``y + 2``. At a
-1,024-pixel row the RGB latency is 1,066 cycles (1.01 us).
+1,024-pixel row the RGB latency is 1,066 cycles (1.01 us). These latencies hold for a beat taken
+while its frame runs. With frames back to back, up to four beats of the next frame are taken into
+the skid buffer after a frame's last beat and wait there until that frame starts, so they leave
+``2*N`` plus the drain length (37 slots) plus one cycles later, at 131 and 208 cycles for
+``W`` = 64.
 
 These counts were measured in RTL simulation of the testbench's ``workload`` (1,024 x 16) and
 ``narrow`` (64-pixel rows) runs, with a port monitor added for the measurement that is not part of
-the committed testbench. They follow from the specification's slot counts (24 slots to the
-disparity output, 37 to the RGB output, and two rows of demosaic lag) plus five cycles of port
-registers and output stages.
+the committed testbench. The ``narrow`` run leaves its source idle for one cycle between frames, so
+the counts between frames were measured with its three frames sent as one unbroken stream. They
+follow from the specification's slot counts (24 slots to the disparity output, 37 to the RGB
+output, and two rows of demosaic lag) plus five cycles of port registers and output stages.
 
 Power
 =====

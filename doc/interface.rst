@@ -127,10 +127,9 @@ order in which beats of the two output streams appear relative to each other is 
 of this interface.
 
 When the source is always valid and both sinks always ready, the block takes one input beat and gives one
-beat of each output stream per cycle once the pipeline is full. The input ``tready`` stays low from the end
-of a frame's last data row until the pad rows and drain have been issued, which is ``2*W/2`` plus the drain
-length in cycles, unless the next frame's ``tuser`` beat is waiting. Beats that arrive in that time are held
-in the skid buffer.
+beat of each output stream per cycle once the pipeline is full. Between frames the input unit issues the
+two pad rows and the drain and starts the next frame one cycle later. The skid buffer takes up to four beats
+meanwhile, so ``pix_tready`` is low for ``2*W/2`` plus the drain length plus one cycles.
 
 Register ring
 =============
@@ -144,7 +143,7 @@ Shifting
 Each ``ring_clk`` edge at which the registered ``ring_en`` is high moves the chain one place: the
 registered ``ring_di`` enters bit 251, and bit 0, which drives ``ring_do``, leaves. The port values at edge
 ``n`` act at edge ``n+1``. So a host that drives ``ring_en`` and ``ring_di`` for 252 cycles starting at edge
-``n`` has the chain loaded after edge ``n+252``. ``ring_do`` shows the old bit ``k`` after edge ``n+1+k``.
+``n`` has the chain loaded after edge ``n+252``. ``ring_do`` shows the old bit ``k`` after edge ``n+k``.
 
 Update
 ------
@@ -177,7 +176,9 @@ Case                                          Outcome
 ``ring_upd`` while an update is pending       Dropped; ``pending`` and ``dropped`` read 1.
 Update request and a ``tuser`` beat waiting   The update is applied first and the frame runs under it.
 Update request during a frame                 Applied after that frame's drain, before the next frame starts.
-Update with ``enable`` 0                      Applied between frames; ``pix_tready`` then stays low.
+Update with ``enable`` 0                      Applied between frames; ``pix_tready`` then stays low. Beats
+                                              already taken stay in the skid buffer, and seek goes on from
+                                              them once the block is enabled again.
 ``tuser`` inside a frame                      ``err_tuser``; the frame is filled with zero pairs, and the
                                               ``tuser`` beat starts the next frame.
 Beat past the configured end                  Dropped until a beat with ``tuser``.
@@ -209,7 +210,8 @@ Event                               Outcome at the ports
                                     ``pix_tready`` is high is taken.
 ``ring_rst_n`` low                  From the next edge: the chain, the request, the status register and
                                     ``dropped`` clear. ``ring_do`` is 0. The holding registers, and with them an
-                                    update that the pixel domain is applying, are kept.
+                                    update that the pixel domain is applying, are kept. An update still
+                                    waiting for the end of a frame is cancelled.
 ``ring_rst_n`` high again           A shift or update in the first ``ring_clk`` cycle is taken. The reset has
                                     cleared the handshake, so this holds also when it interrupted an update
                                     whose acknowledge was still returning. The pixel domain has stopped

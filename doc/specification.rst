@@ -116,7 +116,8 @@ and ``c = B(d0+1)``:
 
 The parabola through the three sums has its vertex at ``d0 + num / (2*curv)`` pairs, so ``q`` is
 that offset in quarter pairs, rounded to the nearest quarter with halves rounded towards ``d0``.
-The disparity in quarter pairs is ``disp = 4*d0 + q`` (-28 to +26 for 14 lanes).
+The disparity in quarter pairs is ``disp = 4*d0 + q`` (-28 to +24 for 14 lanes, as the last lane
+has ``q`` = 0).
 
 Merge
 -----
@@ -126,10 +127,11 @@ clips and repair is enabled. A clipped half is then rebuilt from the other half,
 the disparity of the pixel's pair and blended by its confidence.
 
 Lane ``d`` matches ``L(x)`` with ``R(x+d)``, so ``R(x)`` matches ``L(x-d)``. Half the disparity in
-pixels is ``o = (disp + 2) >> 2`` (arithmetic shift, -7 to +7, so 15 positions for 14 lanes).
-The left half is rebuilt from the right half at ``+o`` and the right half from the left half at
-``-o``. Write ``mirror(P)`` for the same-colour mirror of a column: ``-P`` below 0, ``2*(W-1) - P``
-above ``W-1``, else ``P``. For pixel ``X`` with offset ``s`` (``+o`` or ``-o``) into half ``S``:
+pixels is ``o = (disp + 2) >> 2`` (arithmetic shift, -7 to +6 for 14 lanes). The left half is
+rebuilt from the right half at ``+o`` and the right half from the left half at ``-o``, so the two
+halves together read 15 positions, -7 to +7. Write ``mirror(P)`` for the same-colour mirror of a
+column: ``-P`` below 0, ``2*(W-1) - P`` above ``W-1``, else ``P``. For pixel ``X`` with offset
+``s`` (``+o`` or ``-o``) into half ``S``:
 
 .. code-block:: text
 
@@ -266,6 +268,8 @@ Framing errors:
 * A ``tuser`` beat inside a frame sets ``err_tuser`` and ends the frame early. The rest of the
   frame's data slots are issued as fill pairs of zeros (every half 0), then the pad rows and the
   drain, and the ``tuser`` beat, which is held meanwhile, starts the next frame.
+* Beats dropped in seek set no flag, and the fill pairs after an early ``tuser`` set no
+  ``err_tlast``.
 
 Every frame therefore leaves exactly ``H`` rows on both output streams. ``frame_count``
 increments when a frame's drain ends.
@@ -346,6 +350,10 @@ Demosaic              5        plus the two-row lag, which is carried in the row
 RGB path              37       front end, disparity, merge, line buffers and demosaic
 Drain                 37       equal to the RGB path, so the last pad slot reaches the RGB FIFO
 ====================  =======  ==================================================================
+
+Only the disparity and raw delay rows depend on ``C``. The RGB path, the drain and the stream
+latencies follow the disparity row (33 and ``2*N + 46`` cycles with 20 lanes, see *Ordos-DPR
+integration notes*, section *Stream latency*).
 
 The merge reads same-colour taps at most ``C/2`` pixels away, which is 4 pairs, and two of its
 stages run ahead of the tap select, so a window of 9 pairs (3 ahead of the current pair) is enough.

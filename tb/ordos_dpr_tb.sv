@@ -10,6 +10,7 @@ module ordos_dpr_tb;
   localparam int CHAIN_BITS = 252;
   localparam int SAMPLES = CHAIN_BITS + 12;
   localparam int ERRORS_MAX = 12;
+  localparam int UPDATE_RESET_ERRORS_MAX = 64;
 
   // run selection
   string test_name;
@@ -129,6 +130,7 @@ module ordos_dpr_tb;
 
   // run state
   int errors = 0;
+  int errors_max = ERRORS_MAX;
   bit checking = 1'b0;
   int rgb_index = 0;
   int rgb_limit = 0;
@@ -167,7 +169,7 @@ module ordos_dpr_tb;
   task automatic report_error(input string text);
     errors++;
     $display("ERROR %0.3f ns %s: %s", $realtime, test_name, text);
-    if (errors >= ERRORS_MAX) begin
+    if (errors >= errors_max) begin
       $display("stopping after %0d errors", errors);
       finish_run();
     end
@@ -296,9 +298,26 @@ module ordos_dpr_tb;
   endtask
 
   // output checks
+  // With tally set, RGB beats are counted instead of reported: those equal to the expected beat, and those
+  // equal to the beat tally_other places further on in rgb.hex, the same pixels under another configuration.
+  bit tally = 1'b0;
+  int tally_other = 0;
+  int tally_received = 0;
+  int tally_expected = 0;
+  int tally_matched_other = 0;
+
   always @(posedge clk) begin
     if (checking && rgb_tvalid && rgb_tready) begin
-      if (rgb_index >= rgb_limit) begin
+      if (tally) begin
+        tally_received++;
+        if (rgb_index < rgb_limit && {rgb_tlast, rgb_tuser, rgb_tdata} == rgb_beats[rgb_index][97:0]) begin
+          tally_expected++;
+        end
+        if (rgb_index + tally_other >= 0 && rgb_index + tally_other < RGB_MAX &&
+            {rgb_tlast, rgb_tuser, rgb_tdata} == rgb_beats[rgb_index + tally_other][97:0]) begin
+          tally_matched_other++;
+        end
+      end else if (rgb_index >= rgb_limit) begin
         report_error($sformatf("unexpected RGB beat %0d (%s): tlast %b tuser %b tdata %h", rgb_index,
                                rgb_place(rgb_index), rgb_tlast, rgb_tuser, rgb_tdata));
       end else if ({rgb_tlast, rgb_tuser, rgb_tdata} != rgb_beats[rgb_index][97:0]) begin
@@ -1152,6 +1171,247 @@ module ordos_dpr_tb;
     quiet_end(300);
   endtask
 
+  // updates across a pixel reset
+  // Frame 0 of the case runs under configuration A and frame 1 under B, which is A with bayer 2, on the
+  // same pixels. Every RGB beat of the two frames differs, so a frame's RGB beats tell B from A, and under
+  // the defaults (enable 0) no beat is taken at all.
+  localparam int UPDATE_RESET_CYCLES = 4;
+  localparam int UPDATE_RESET_STARTS = 12;
+
+  // With both sinks ready and the source valid in every cycle, the last RGB beat of a frame is transferred
+  // one clk edge after the edge that ends the drain and applies a waiting update.
+  localparam int APPLY_TO_LAST_RGB = 1;
+
+  // Issues ring_upd and returns at the ring_clk edge at which the registered update acts (edge a).
+  task automatic issue_update();
+    @(negedge ring_clk);
+    ring_upd = 1'b1;
+    @(negedge ring_clk);
+    ring_upd = 1'b0;
+    @(posedge ring_clk);
+  endtask
+
+  task automatic pixel_reset(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    clocks(length);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // RGB beats of frame k are tallied against frame k's data and frame other's
+  task automatic start_tally(input int k, input int other);
+    expect_frames(k, k);
+    tally_other = rgb_start[other] - rgb_start[k];
+    tally_received = 0;
+    tally_expected = 0;
+    tally_matched_other = 0;
+    tally = 1'b1;
+  endtask
+
+  // Offers frame k from its tuser beat with its RGB beats tallied. A first beat that is not taken within
+  // 400 cycles leaves the frame out.
+  task automatic tally_frame(input int k, input int other, output bit taken, output int received,
+                             output int expected, output int matched_other);
+    int waited;
+    start_tally(k, other);
+    present(input_start[k]);
+    waited = 0;
+    @(posedge clk);
+    while (!pix_tready && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    taken = pix_tready;
+    if (taken) begin
+      accepted++;
+      send_block(input_start[k] + 1, input_count[k] - 1);
+      wait_outputs(k, 20000);
+      clocks(20);
+    end else begin
+      source_idle();
+    end
+    tally = 1'b0;
+    received = tally_received;
+    expected = tally_expected;
+    matched_other = tally_matched_other;
+  endtask
+
+  // Reports a frame 1 that did not run under B.
+  task automatic judge_frame(input string label, input bit taken, input int received, input int expected,
+                             input int matched_other, output bit under_b);
+    string outcome;
+    under_b = taken && received == rgb_count[1] && expected == rgb_count[1];
+    if (!taken) begin
+      outcome = "not taken, pix_tready low for 400 cycles";
+    end else if (under_b) begin
+      outcome = $sformatf("under B, %0d of %0d RGB beats as B", expected, rgb_count[1]);
+    end else if (received == rgb_count[1] && matched_other == rgb_count[1]) begin
+      outcome = $sformatf("under A, %0d of %0d RGB beats as A", matched_other, rgb_count[1]);
+    end else begin
+      outcome = $sformatf("%0d RGB beats, %0d as B and %0d as A", received, expected, matched_other);
+    end
+    $display("%s: frame 1 %s", label, outcome);
+    if (!under_b) report_error($sformatf("%s: frame 1 %s, not under B", label, outcome));
+  endtask
+
+  // With A in force and the block idle, B is shifted in and issued, and rst_n is low for four cycles from
+  // the start-th clk cycle after edge a. ring_upd is issued again in the first ring_clk cycle after the
+  // reset with the chain still holding B, and must find the first update pending. Frame 1 then follows
+  // with no other update, and A is shifted in while it runs, which also reads out the second update's
+  // flags. The status read that applies A again must find nothing pending.
+  task automatic update_across_reset(input int start, output bit pending, output bit under_b);
+    logic [251:0] word;
+    logic [11:0] status;
+    string label;
+    bit taken;
+    int received;
+    int expected;
+    int matched_other;
+    label = $sformatf("reset from clk cycle %0d after edge a", start);
+    ring_shift(config_words[1][251:0]);
+    issue_update();
+    clocks(start);
+    pixel_reset(UPDATE_RESET_CYCLES);
+    @(negedge ring_clk);
+    ring_upd = 1'b1;
+    @(negedge ring_clk);
+    ring_upd = 1'b0;
+    ring_cycles(20);
+
+    fork
+      tally_frame(1, 0, taken, received, expected, matched_other);
+      ring_shift(config_words[0][251:0]);
+    join
+    word = ring_read();
+    pending = word[0];
+    $display("%s: second ring_upd read pending %b dropped %b", label, word[0], word[1]);
+    if (word[251:12] != config_words[1][251:12]) begin
+      report_error($sformatf("%s: the chain moved under the second ring_upd: %h", label, word[251:12]));
+    end
+    if (word[1:0] != 2'b11) begin
+      report_error($sformatf("%s: second ring_upd read pending %b dropped %b, not both 1", label, word[0], word[1]));
+    end
+    judge_frame(label, taken, received, expected, matched_other, under_b);
+
+    read_status(status);
+    check_status(status, 12'h000, 12'h003, {label, ", status read after frame 1"});
+  endtask
+
+  // With A in force and B in the chain, ring_upd is issued during frame 0 and waits for its drain. rst_n is
+  // low for four cycles from the gap-th clk cycle after the edge that ends the drain and applies B. Frame 1
+  // then follows with no other update.
+  task automatic update_at_drain_reset(input int gap, output bit under_b);
+    logic [251:0] word;
+    logic [11:0] status;
+    string label;
+    bit taken;
+    int received;
+    int expected;
+    int matched_other;
+    int base;
+    label = $sformatf("reset from clk cycle %0d after the drain", gap);
+    ring_shift(config_words[1][251:0]);
+    start_tally(0, 1);
+    base = accepted;
+    fork
+      send_block(input_start[0], input_count[0]);
+      begin
+        wait (accepted >= base + 2 * frame_pairs[0]);
+        ring_pulse();
+      end
+    join
+    wait (rgb_index >= rgb_start[0] + rgb_count[0]);
+    tally = 1'b0;
+    if (accepted != base + input_count[0] || tally_received != rgb_count[0] || tally_expected != rgb_count[0]) begin
+      report_error($sformatf("%s: frame 0 took %0d beats and left %0d RGB beats, %0d of them as A", label,
+                             accepted - base, tally_received, tally_expected));
+    end
+    clocks(gap - APPLY_TO_LAST_RGB);
+    pixel_reset(UPDATE_RESET_CYCLES);
+    ring_cycles(20);
+
+    fork
+      tally_frame(1, 0, taken, received, expected, matched_other);
+      ring_shift(config_words[0][251:0]);
+    join
+    word = ring_read();
+    if (word[1:0] != 2'b00) begin
+      report_error($sformatf("%s: ring_upd during frame 0 read pending %b dropped %b, not taken", label, word[0],
+                             word[1]));
+    end
+    judge_frame(label, taken, received, expected, matched_other, under_b);
+
+    read_status(status);
+    check_status(status, 12'h000, 12'h003, {label, ", status read after frame 1"});
+  endtask
+
+  // The bench is held to twelve runs, so the updates across a pixel reset follow the reset_pixel run.
+  task automatic run_resets_pixel();
+    run_reset_pixel();
+
+    // both resets low again, as at power-up
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    expect_disabled = 1'b0;
+    case_name = "update_reset";
+    load_case();
+    run_update_reset();
+  endtask
+
+  task automatic run_update_reset();
+    logic [11:0] status;
+    bit taken;
+    int received;
+    int expected;
+    int matched_other;
+    bit pending [UPDATE_RESET_STARTS + 1];
+    bit under_b [UPDATE_RESET_STARTS + 1];
+    int gaps [3] = '{2, 6, 12};
+    bit drain_under_b [3];
+    int passed;
+    if (frames != 2 || config_words[1] != (config_words[0] | 256'h8000) || config_words[0][15:14] != 2'd0) begin
+      report_error("case update_reset needs two frames, frame 1 under frame 0's configuration with bayer 2");
+      finish_run();
+    end
+    // every case reports its misses
+    errors_max = UPDATE_RESET_ERRORS_MAX;
+    power_up();
+    chain_word = config_words[0][251:0];
+    apply_config(chain_word);
+    read_status(status);
+    check_status(status, 12'h000, 12'hfff, "after power-up");
+
+    // frame 0 under A, tallied against B's data
+    tally_frame(0, 1, taken, received, expected, matched_other);
+    $display("frame 0 under A: %0d RGB beats, %0d as A and %0d as B", received, expected, matched_other);
+    if (!taken || received != rgb_count[0] || expected != rgb_count[0] || matched_other != 0) begin
+      report_error($sformatf("frame 0 under A left %0d RGB beats, %0d as A and %0d as B", received, expected,
+                             matched_other));
+    end
+
+    for (int start = 1; start <= UPDATE_RESET_STARTS; start++) begin
+      update_across_reset(start, pending[start], under_b[start]);
+    end
+    for (int i = 0; i < 3; i++) update_at_drain_reset(gaps[i], drain_under_b[i]);
+
+    $display("reset      second ring_upd   frame 1");
+    passed = 0;
+    for (int start = 1; start <= UPDATE_RESET_STARTS; start++) begin
+      $display("a + %-5d  %-16s  %s", start, pending[start] ? "pending 1" : "pending 0",
+               under_b[start] ? "B" : "not B");
+      if (pending[start] && under_b[start]) passed++;
+    end
+    for (int i = 0; i < 3; i++) begin
+      $display("drain + %-2d %-16s  %s", gaps[i], "not issued", drain_under_b[i] ? "B" : "not B");
+      if (drain_under_b[i]) passed++;
+    end
+    $display("update_reset: %0d of %0d cases with B in force after the reset", passed, UPDATE_RESET_STARTS + 3);
+    clocks(300);
+  endtask
+
   // watchdog
   initial begin
     int limit;
@@ -1187,9 +1447,10 @@ module ordos_dpr_tb;
       "shift": run_shift();
       "clip", "random", "config": run_plain(1, 1);
       "malformed": run_malformed();
-      "reset_pixel": run_reset_pixel();
+      "reset_pixel": run_resets_pixel();
       "reset_ring": run_reset_ring();
       "idle": run_idle();
+      "update_reset": run_update_reset();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

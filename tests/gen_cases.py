@@ -334,6 +334,14 @@ def case_edges():
     return frames
 
 
+def case_update_reset():
+    rng = np.random.default_rng(1111)
+    first = base_config(width_q=16, height=4)
+    second = first.changed(bayer=2)
+    halves = scene_frame(rng, second, -3.0, 3.0, wobble=0.5, highlights=2)
+    return [frame(first, halves), frame(second, halves)]
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -345,6 +353,7 @@ CASES = {
     "reset": case_reset,
     "random": case_random,
     "edges": case_edges,
+    "update_reset": case_update_reset,
 }
 
 

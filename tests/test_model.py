@@ -12,7 +12,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 import dpr_model as model  # noqa: E402
 
 CASES = Path(__file__).resolve().parent / "cases"
-CASE_NAMES = ("workload", "stalls", "narrow", "shift", "clip", "malformed", "config", "reset", "random", "edges")
+CASE_NAMES = ("workload", "stalls", "narrow", "shift", "clip", "malformed", "config", "reset", "random", "edges",
+              "update_reset")
 
 
 def expect(actual, expected, what):

@@ -203,11 +203,14 @@ Event                               Outcome at the ports
 ==================================  ===========================================================================
 ``rst_n`` low                       From the next cycle: ``pix_tready``, ``rgb_tvalid`` and ``dmap_tvalid`` low.
                                     The pipeline, the FIFOs, the error flags and the frame count clear. The
-                                    shadow configuration returns to its defaults, so the block is disabled.
-``rst_n`` high again                The block stays disabled until an update is applied. An update that was
-                                    pending in the ring domain is applied at once. After that, the input unit
-                                    drops beats until ``tuser``. A beat offered in the first cycle that
-                                    ``pix_tready`` is high is taken.
+                                    shadow configuration returns to its defaults, so the block is disabled,
+                                    unless an update is in progress (Specification, *Update handshake*).
+                                    The configuration that the update applied is then kept.
+``rst_n`` high again                An update that was pending in the ring domain is in force at once, kept
+                                    through the reset or applied at once. Otherwise the block stays disabled
+                                    until an update is applied. After that, the input unit drops beats until
+                                    ``tuser``. A beat offered in the first cycle that ``pix_tready`` is high
+                                    is taken.
 ``ring_rst_n`` low                  From the next edge: the chain, the request, the status register and
                                     ``dropped`` clear. ``ring_do`` is 0. The holding registers, and with them an
                                     update that the pixel domain is applying, are kept. An update still

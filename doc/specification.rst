@@ -235,10 +235,25 @@ An update moves from the ring domain to the pixel domain over one four-phase han
 4. Once the synchronised request has fallen, the pixel domain drops the acknowledge.
 
 The holding registers change only at step 1 and the snapshot only at step 2, and each is stable
-while the other side reads it. The snapshot, the acknowledge and the request synchroniser are the
-only pixel registers that ``rst_n`` does not clear, so a pixel reset cannot change the bus while the
-ring domain captures it, and a handshake in progress completes across a pixel reset. The acknowledge follows the synchronised request (it can only be 0 once that is
-0), which also sets it after power-up.
+while the other side reads it. The snapshot, the acknowledge and the request and echo synchronisers
+(below) are the only pixel registers that ``rst_n`` does not clear, so a pixel reset cannot change
+the bus while the ring domain captures it, and a handshake in progress completes across a pixel
+reset. The acknowledge follows the synchronised request (it can only be 0 once that is 0), which
+also sets it after power-up.
+
+The ring domain counts an update pending until its synchronised acknowledge has fallen, some
+``ring_clk`` cycles after the pixel domain dropped the acknowledge. A third two-flop synchroniser
+brings that synchronised acknowledge back into the pixel domain as an echo, so the pixel domain
+knows the update to be in progress from its acknowledge rising until the echo has fallen. A pixel
+reset in that window keeps the shadow registers as the update loaded them, because the ring domain
+would drop a host's re-issue of the same configuration as pending. A reset before the acknowledge
+rises clears them, and the update is then applied in the first idle cycle after the reset. A
+reset that outlasts the window clears them once it closes, so it ends with the defaults, and a
+re-issued update is then taken, because nothing is pending. A ring reset clears the synchronised
+acknowledge, which ends the window a few ``clk`` cycles later. Neither the acknowledge nor the echo
+has a reset of its own, so at power-up the pixel reset must stay low for some ``clk`` cycles after
+the ring reset has acted, as the integration notes' power-up order gives, for the shadow registers
+to take their defaults.
 
 A frame never mixes two configurations, because the shadow registers change only between frames.
 When the request is high in the cycle that a ``tuser`` beat would start a frame, the update is
@@ -281,12 +296,14 @@ Each domain has its own active-low reset (``rst_n`` for the pixel domain, ``ring
 ring domain), asserted and released synchronously to its own clock and registered at the edge like
 the other inputs of its interface. The registered reset is replicated and reaches every register as
 a synchronous reset. Clock gates are forced open and the SRAM chip enables held low while it is
-asserted.
+asserted, except the shadow registers' gate while an update is in progress.
 
 A reset of the pixel domain alone empties the pipeline and the output FIFOs, holds ``pix_tready``,
 ``rgb_tvalid`` and ``dmap_tvalid`` low while it lasts, and returns the shadow registers to their
-defaults, in which the block is disabled until the next update is applied. An update that was
-pending in the ring domain is applied as soon as the reset ends. A reset of the ring domain alone
+defaults, in which the block is disabled until the next update is applied. While an update is in
+progress (from the acknowledge rising until its echo has fallen, see *Update handshake*) the reset
+keeps the shadow registers as that update loaded them instead. Either way an update that was
+pending in the ring domain is in force as soon as the reset ends. A reset of the ring domain alone
 clears the chain, the request, the status register, ``dropped`` and the acknowledge synchroniser,
 but not the holding registers.
 

@@ -35,6 +35,23 @@ foreach {kind master} $spare_plan::kinds {
   dict set expected $kind $master
 }
 
+# spares that a metal-only change has connected
+# USED_SPARES names them, one a line. They keep their places and count in the area, but their
+# group is no longer whole, so it no longer counts for the reach.
+set used [dict create]
+if {[info exists ::env(USED_SPARES)]} {
+  set channel [open $::env(USED_SPARES)]
+  foreach name [split [string trim [read $channel]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![spare_plan::is_spare $inst]} {
+      fail "$name in $::env(USED_SPARES) is no spare cell"
+    }
+    dict set used $name 1
+  }
+  close $channel
+  puts "spare_check: [dict size $used] spare cells used by a metal-only change"
+}
+
 set centres {}
 set spare_area 0.0
 set spare_cells 0
@@ -71,6 +88,10 @@ dict for {group members} $groups {
     }
     if {[$inst getPlacementStatus] ne "FIRM"} {
       fail "[$inst getName] is [$inst getPlacementStatus], not FIRM"
+    }
+    if {[dict exists $used [$inst getName]]} {
+      set complete 0
+      continue
     }
     foreach pin [$inst getITerms] {
       set mterm [$pin getMTerm]

@@ -5,6 +5,9 @@ source constraints/integration/write_sdc.tcl
 set handoff $build/handoff
 set mode $::env(MODE)
 set project_sdc [dict get {func constraints/ordos_dpr.sdc shift constraints/ordos_dpr_shift.sdc} $mode]
+if {[info exists ::env(PROJECT_SDC)]} {
+  set project_sdc $::env(PROJECT_SDC)
+}
 set spef $handoff/work/ordos_dpr.spef
 foreach path [list $build/final.odb $spef $project_sdc] {
   if {![file exists $path] || [file size $path] == 0} {

@@ -130,7 +130,33 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set scan_nets [reached_nets $block $scan_ports scan]
 set clock_nets [reached_nets $block {clk ring_clk} clock]
+
+# spares that a metal-only change has connected
+# USED_SPARES names them, one a line. They are left out of the rules above, and a used flop must
+# still be off the chains, with its scan input tied low.
+set used [dict create]
+if {[info exists ::env(USED_SPARES)]} {
+  set channel [open $::env(USED_SPARES)]
+  foreach name [split [string trim [read $channel]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![spare_plan::is_spare $inst]} {
+      fail "$name in $::env(USED_SPARES) is no spare cell of $design"
+    }
+    dict set used $name 1
+    if {[is_register $inst]} {
+      set driver [driver_of [[$inst findITerm SI] getNet]]
+      if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        fail "used spare flop $name has its scan input off the tie cell"
+      }
+    }
+  }
+  close $channel
+  puts "[dict size $used] spare cells used by a metal-only change"
+}
 foreach inst $spares {
+  if {[dict exists $used [$inst getName]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"

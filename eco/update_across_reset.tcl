@@ -144,7 +144,7 @@ puts "ECO: spare group $group, [format %.1f [ord::dbu_to_microns $distance]] um 
 # connections before the change
 set touched [dict create]
 proc touch {net} {
-  if {$net ne "NULL"} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
     dict set ::touched [$net getName] 1
   }
 }

@@ -282,7 +282,7 @@ if {$routed_db eq ""} {
 puts "ECO: [dict size $routed] nets routed in $attempt attempts"
 
 # final views and GDS, in a session of their own
-file rename -force $routed_db $patch/routed.odb
+file rename -force $routed_db $patch/patched.odb
 file delete {*}[glob -nocomplain $patch/route?.odb] $patch/patch_place.odb
 exec env THREADS=$::env(THREADS) BUILD=$build FLOW_HOME=$::env(FLOW_HOME) openroad -no_init -no_splash -exit \
   -threads $::env(THREADS) [file join [file dirname [info script]] update_views.tcl] >@ stdout 2>@ stderr

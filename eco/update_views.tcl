@@ -3,7 +3,7 @@
 set flow_scripts [file normalize [file join [file dirname [info script]] .. flow scripts]]
 source $flow_scripts/load.tcl
 set patch [file join $build eco]
-read_db $patch/routed.odb
+read_db $patch/patched.odb
 global_connect
 write_db $patch/final.odb
 write_def $patch/final.def

@@ -15,7 +15,9 @@ gds = "$build/eco/final.gds"
 [frozen]
 start = "$build/final.odb"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-reason = "the update change is a metal-only ECO on the base layout"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_g23_sdff0", "spare_g23_sdff1"]
+reason = "the update change is made in the masks from M1 to M6 on the base layout, and its two synchroniser flops are spares that it puts on the clock tree"
 
 [[macro]]
 name = "fakeram7_256x256"

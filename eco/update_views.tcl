@@ -6,6 +6,7 @@ set patch [file join $build eco]
 read_db $patch/patched.odb
 global_connect
 write_db $patch/final.odb
+file delete $patch/patched.odb
 write_def $patch/final.def
 set fillers {}
 foreach vt {L R SL} {

@@ -8,6 +8,7 @@ THREADS ?= 8
 RTL_DIR ?= rtl
 
 BUILD := build/ordos_dpr
+ECO := $(BUILD)/eco
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/ordos_dpr/base
 
@@ -229,7 +230,6 @@ handoff: final
 # The release's RTL and stage scripts stay as they are, so the rules above rebuild the base. The
 # change is a patch in eco/, applied to a copy of the RTL, synthesized for the equivalence check and
 # mapped onto the base's spare cells by a script on its final database.
-ECO := $(BUILD)/eco
 ECO_PATCH := eco/update_across_reset.patch
 ECO_ORFS_WORK := $(abspath $(ECO)/orfs)
 ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

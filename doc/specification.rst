@@ -431,7 +431,8 @@ The figures of the run that fixed the outline are in the run records.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c27837c (``rtl/`` has not changed since). It is built with 14 lanes,
+The RTL is frozen at commit c27837c (``rtl/`` has not changed since). Release 1.2.1's change is a
+patch in ``eco/`` that make applies to a copy of it. It is built with 14 lanes,
 and the 46% rule gives it this outline, which the floorplan step derives again on every run:
 
 ======================  =======================
@@ -540,6 +541,8 @@ Every input of a group, the flops' ``CLK``, ``D``, ``SI`` and ``SE`` included, i
 group's own tie cell, and every output is open. The flops are on no clock net and no scan chain
 until a patch connects them. Every cell of a group is named ``spare_gNN_<kind>``, and the
 project's floorplan, scan and scan-shift checks count these cells apart by the ``spare_`` prefix.
+A patch keeps the names of the spares that it uses and lists them, and the spare and scan-shift
+checks read that list (``USED_SPARES``) and take those cells as logic.
 The groups are fixed (``FIRM``) once legalized, and the gates, the tie cells and the tie nets are
 marked dont-touch, so no repair resizes, buffers or moves them. The flops are not marked, because
 a dont-touch flop stops the clock tree builder; they have no timing path, so no repair touches
@@ -688,7 +691,9 @@ one branch to another sees the capture clock late unless the branches run from l
 branch with the latest mean clock arrival therefore comes first, and inside a branch the order is
 the one of the pixel chains. No chain ends on a register that also drives a port, because the
 chain's ``scan_out`` would then share that register's output with a port path. The spare flops are
-on no clock net and no chain (see *Spare cells*).
+on no clock net and no chain (see *Spare cells*). Release 1.2.1 clocks two of them as the echo's
+synchroniser (see *Update handshake*) and leaves their scan inputs tied, so those two registers are
+on no chain.
 
 The scan pins are placed on the south edge on M5. Chain 0's pins stand under the west strip, at
 x 14.17 um, and chains 1 to 7 follow evenly from the lanes' west edge to the east, moved clear of

@@ -117,7 +117,14 @@ release 1.2.
 
 The own scripts, with the spares that the change used named in ``USED_SPARES``, pass on the
 patched database: the four-state check on the changed RTL, the SLVT share, idle power, the scan
-shift through all eight chains, the spare check and the GDS repeat.
+shift through all eight chains, the spare check and the GDS repeat. The spare and scan-shift checks
+were seen to fail on the patched database without the list, and with a cell that is no spare in
+it::
+
+   spare_check FAIL: output spare_g23_sdff1/QN drives u_config.acknowledge_echo_n
+   spare_check FAIL: u_config.u_shadow_gate.u_icg in /tmp/bad_used.txt is no spare cell
+   SCAN SHIFT FAIL: spare spare_g23_sdff1/CLK is on a clock net (clknet_4_5__leaf_clk_regs)
+   SCAN SHIFT FAIL: u_config.u_shadow_gate.u_icg in /tmp/bad_used.txt is no spare cell of build/ordos_dpr/eco/final.odb
 
 What failed or went unchecked
 =============================

@@ -206,11 +206,11 @@ Event                               Outcome at the ports
                                     shadow configuration returns to its defaults, so the block is disabled,
                                     unless an update is in progress (Specification, *Update handshake*).
                                     The configuration that the update applied is then kept.
-``rst_n`` high again                An update that was pending in the ring domain is in force at once, kept
-                                    through the reset or applied at once. Otherwise the block stays disabled
-                                    until an update is applied. After that, the input unit drops beats until
-                                    ``tuser``. A beat offered in the first cycle that ``pix_tready`` is high
-                                    is taken.
+``rst_n`` high again                An update that was pending in the ring domain is in force at once: the
+                                    reset kept it, or it is applied in the first cycle. Otherwise the block
+                                    stays disabled until an update is applied. After that, the input unit
+                                    drops beats until ``tuser``. A beat offered in the first cycle that
+                                    ``pix_tready`` is high is taken.
 ``ring_rst_n`` low                  From the next edge: the chain, the request, the status register and
                                     ``dropped`` clear. ``ring_do`` is 0. The holding registers, and with them an
                                     update that the pixel domain is applying, are kept. An update still

@@ -218,3 +218,14 @@ standard-cell area without macros. A dash means the stage did not reach that fig
      - \-
      - 0 router violations in the three trials that ran to the end
      - `Spares <08_spares.rst>`_
+   * - 19
+     - 14
+     - clean ``make final`` of b5fd345 (release 1.2's GDS again), then ``make signoff`` with the update change on six spare cells (release 1.2.1)
+     - 48,157
+     - 7,370
+     - +23.7 (sign-off)
+     - 0
+     - +6.2 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - `Update <09_update.rst>`_

@@ -54,7 +54,7 @@ Base
 ====
 
 The base is release 1.2's layout. ``make final`` from a clean clone of b5fd345 with an empty build
-folder rebuilt it in 51 minutes, and its GDS has release 1.2's SHA-256
+folder rebuilt it in 52 minutes, and its GDS has release 1.2's SHA-256
 (``7049b8ad1f4081c33ea121dbcab47c10a6625e364f687890f30b7e4ff9a9b50b``). Its timing ECO stage
 changed the same cell as run 17 and routed the same 7 nets.
 
@@ -78,6 +78,21 @@ The route, its check, the views, the GDS and the extraction took about 5 minutes
 final database. The flow's own extraction read setup +24.0 ps and hold +6.2 ps, with the new paths
 far from either: +403.7 ps from ``reset_copy[8]`` into the shadow clock gate and +167.6 ps of hold
 from the echo.
+
+Run 19 went on in the same folder. ``make signoff`` at commit 585106e patched the base again (its
+view script had changed), to the same GDS checksum, signed off the patched layout, ran the own
+scripts on both layouts and built the views of the patched one. It ended with exit status 1, only
+because the base's configuration failed its gate-level, coverage and mutant checks, which need the
+``reset_pixel`` run that release 1.2's RTL fails, and those were not yet on the pending list. With
+them listed, ``make signoff`` at commit f371133 left the patched database as it was and ended
+with exit status 0 in about half an hour::
+
+   SIGNOFF OPEN ordos_dpr (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ordos_dpr_update: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The own scripts passed on both layouts and the views of the patched layout read back
+(``readback PASS``), with the patched GDS in the manifest at SHA-256
+``b3dbe4852693e841524a02ade28331c72a0c3a968dc56a21d90f1f7670e783ba``.
 
 Sign-off of the patched layout
 ==============================

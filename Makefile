@@ -270,7 +270,7 @@ $(ECO)/ordos_dpr_shift.sdc: constraints/ordos_dpr_shift.sdc eco/ordos_dpr_eco.sd
 $(STAMPS)/update: $(BUILD)/final.odb eco/update_across_reset.tcl eco/update_views.tcl eco/ordos_dpr_eco.sdc \
 		flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl flow/scripts/drc_markers.tcl \
 		flow/scripts/extract.tcl flow/scripts/stream.tcl flow/scripts/gds_fixed_time.py \
-		flow/scripts/spare_plan.tcl $(SETUP) $(SDC) FORCE
+		flow/scripts/spare_plan.tcl flow/scripts/scan_trace.tcl $(SETUP) $(SDC) FORCE
 	@$(STAMP)
 
 $(ECO)/final.odb: $(STAMPS)/update
@@ -285,7 +285,8 @@ update_signoff: $(ECO)/final.odb $(ECO)/synth.v $(ECO)/design.json
 	$(MAKE) update_handoff || status=1; \
 	exit $$status
 
-# The floorplan check reads the placed and tree databases, which the change leaves as they are.
+# The scan-shift and floorplan checks read the patched database with the patch's chain report and
+# its list of used spares, which they take as logic that must be on a chain.
 update_own_checks: $(ECO)/final.odb $(ECO)/design.json $(ECO)/ordos_dpr.sdc
 	rm -rf $(ECO)/xcheck/tb
 	mkdir -p $(ECO)/xcheck/tb
@@ -295,11 +296,14 @@ update_own_checks: $(ECO)/final.odb $(ECO)/design.json $(ECO)/ordos_dpr.sdc
 	DESIGN_FILE=$(ECO)/final.odb $(OPENROAD) scripts/slvt_share.tcl
 	DESIGN_FILE=$(ECO)/final.odb WORK_DIR=$(ECO)/idle_power SDC_FILE=$(ECO)/ordos_dpr.sdc $(OPENROAD) \
 		scripts/idle_power.tcl
-	DESIGN_FILE=$(ECO)/final.odb WORK_DIR=$(ECO)/scan_shift USED_SPARES=$(ECO)/cells.txt $(OPENROAD) \
-		scripts/scan_shift/scan_shift.tcl
+	DESIGN_FILE=$(ECO)/final.odb WORK_DIR=$(ECO)/scan_shift USED_SPARES=$(ECO)/cells.txt \
+		SCAN_REPORT=$(ECO)/scan_chains.rpt $(OPENROAD) scripts/scan_shift/scan_shift.tcl
+	CHECK_DB=$(ECO)/final.odb USED_SPARES=$(ECO)/cells.txt $(OPENROAD) flow/scripts/check_floorplan.tcl
+	$(OPENROAD) eco/scan_hops.tcl 2>&1 | tee $(ECO)/scan_hops.rpt
 	DESIGN_FILE=$(ECO)/final.odb USED_SPARES=$(ECO)/cells.txt $(OPENROAD) scripts/spare_check.tcl
 	DESIGN_FILE=$(ECO)/final.odb $(OPENROAD) scripts/spare_sizing.tcl
 	DESIGN_FILE=$(ECO)/final.odb GDS_FILE=$(ECO)/final.gds $(OPENROAD) scripts/gds_repeat.tcl
+	tests/bad_inputs.sh used_spares
 
 update_handoff: $(ECO)/final.odb $(ECO)/ordos_dpr.sdc $(ECO)/ordos_dpr_shift.sdc
 	$(call handoff_views,$(ECO),$(ECO)/ordos_dpr.sdc,$(ECO)/ordos_dpr_shift.sdc)

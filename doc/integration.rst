@@ -7,8 +7,8 @@ with its own pixel clock, register ring, resets and eight scan chains, and the t
 nothing inside. The ports and their behaviour are in *Ordos-DPR interface*, and the block's own
 layout is in *Ordos-DPR specification*, section *Physical design*.
 
-Measured figures come from run 19, the release 1.2.1 run (run record *Update*), where the text says
-so. Its base is release 1.2's layout (run 17, run record *Spares*), rebuilt to the same GDS, and
+Measured figures come from run 20, the release 1.2.2 run (run record *Full scan*), or from run 19,
+the release 1.2.1 run (run record *Update*), where the text says so. Its base is release 1.2's layout (run 17, run record *Spares*), rebuilt to the same GDS, and
 figures of the base that the change leaves alone are run 17's.
 Figures marked run 7 come from an earlier routed run of the same floorplan (run record *First whole
 pass and the clock leaves*), built in ``build/prelim``, a build folder other than the release's, and
@@ -186,24 +186,27 @@ gate. ``scan_en`` may be shared by the two instances, and it must be held at 0 i
 Chains       Clock port  Registers    Output after a load
 ===========  ==========  ===========  =====================
 0            ring_clk    509          inverted
-1, 3, 5      clk         1,114        true
+1            clk         1,116        true
+3, 5         clk         1,114        true
 2, 4, 6, 7   clk         1,115        inverted
 ===========  ==========  ===========  =====================
 
 Every scan input takes the previous register's inverted output, so a chain of odd length returns
-its pattern inverted. The counts are those of every run since run 7, and the scan shift simulation
-of run 17 on the routed netlist passes on every chain. The longest chain sets the load at 1,115
-cycles, 11.2 us at 100 MHz, and the two instances shift in parallel.
+its pattern inverted. The counts are those of release 1.2.2's patched netlist (run 20), whose scan
+shift simulation passes on every chain. Chain 1 holds the update change's two echo flops, and had
+1,114 registers from run 7 to release 1.2.1. The longest chain sets the load at 1,116 cycles,
+11.2 us at 100 MHz, and the two instances shift in parallel.
 
 From release 1.1 on, chains 1 to 7 are stitched again after the clock tree is built, so that
 neighbours share a leaf clock net (see *Ordos-DPR specification*, section *Scan*). The lengths are
 unchanged, and the registers of each chain are the same, but their order and the first and last
 register differ from release 1.0's. From release 1.2 on, chain 0 is stitched again too, one gated
-branch of the ring tree at a time, so its order differs from release 1.1's. The spare flops are on
-no chain. Patterns must be generated from the release's own netlist. The
-chain report in the flow's build folder (``scan_chains.rpt``, written by the tree stage) gives each
-chain's length and its first and last register, and the order in between follows the scan input
-connections of the netlist.
+branch of the ring tree at a time, so its order differs from release 1.1's. Unused spare flops are
+on no chain. Patterns must be generated from the release's own netlist. The chain report in the
+flow's build folder (``scan_chains.rpt``, written by the tree stage for the base, and
+``eco/scan_chains.rpt``, written by the patch for the patched layout) gives each chain's length and
+its first and last register, and the order in between follows the scan input connections of the
+netlist.
 
 Spare cells
 ===========
@@ -226,12 +229,14 @@ A later change is made on release 1.2's layout as a patch, and the base layers s
 4. A spare that a patch uses keeps its name. The patch lists it, and the project's checks take it
    as logic from that list, while they still hold every unused spare tied and open.
 
-Release 1.2.1 is such a patch. It keeps an update across a pixel reset (*Ordos-DPR specification*,
-section *Update handshake*) with two flops, two inverters, a NAND2 and a NOR2 of group ``g23``,
-next to the configuration logic, and it changes the masks from M1 to M6. The ports, pins, outline,
-abstract and timing arcs are those of release 1.2. The two flops are on no scan chain, so the
-chains, their lengths and the scan ports are those of release 1.2 too. Their clock pins add two
-sinks to one leaf of the pixel clock tree.
+The update change is such a patch. It keeps an update across a pixel reset (*Ordos-DPR
+specification*, section *Update handshake*) with two flops, two inverters, a NAND2 and a NOR2 of
+group ``g23``, next to the configuration logic. Release 1.2.2 is its current form: the two flops are
+stitched into chain 1, whose length grows from 1,114 to 1,116, and every functional register is on a
+chain. Release 1.2.1, the same change with the two flops on no chain, is replaced. The patch changes
+the masks from M1 to M6 (run 20). The ports, pins, outline, abstract and timing arcs are those of
+release 1.2, and the scan ports keep their places. The flops' clock pins add two sinks to one leaf
+of the pixel clock tree, and their scan enables two loads to one leaf of the ``scan_en`` tree.
 
 A later planned change zeroes the disparity field where the confidence is 0, and takes about 15
 two-input gates and 10 inverters near the disparity FIFO under the north edge.

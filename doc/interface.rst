@@ -229,6 +229,7 @@ Scan
 ====
 
 With ``scan_en`` high both clocks carry the 100 MHz scan clock, and eight chains shift from ``scan_in[i]``
-to ``scan_out[i]``. Chain 0 holds the 509 registers of the ring domain alone, and chains 1 to 7 hold
-1,114 or 1,115 registers of the pixel domain each. Each scan input takes the previous flop's inverted
-output, so a chain inverts once per flop. The scan insertion step reports the chain lengths.
+to ``scan_out[i]``. Every functional register is on a chain. Chain 0 holds the 509 registers of the
+ring domain alone, and chains 1 to 7 hold 1,114 to 1,116 registers of the pixel domain each. Each
+scan input takes the previous flop's inverted output, so a chain inverts once per flop. The chain
+report of the build gives the lengths (*Ordos-DPR integration notes*, section *Scan*).

@@ -431,8 +431,8 @@ The figures of the run that fixed the outline are in the run records.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c27837c (``rtl/`` has not changed since). Release 1.2.1's change is a
-patch in ``eco/`` that make applies to a copy of it. It is built with 14 lanes,
+The RTL is frozen at commit c27837c (``rtl/`` has not changed since). The update change of
+releases 1.2.1 and 1.2.2 is a patch in ``eco/`` that make applies to a copy of it. It is built with 14 lanes,
 and the 46% rule gives it this outline, which the floorplan step derives again on every run:
 
 ======================  =======================
@@ -541,8 +541,9 @@ Every input of a group, the flops' ``CLK``, ``D``, ``SI`` and ``SE`` included, i
 group's own tie cell, and every output is open. The flops are on no clock net and no scan chain
 until a patch connects them. Every cell of a group is named ``spare_gNN_<kind>``, and the
 project's floorplan, scan and scan-shift checks count these cells apart by the ``spare_`` prefix.
-A patch keeps the names of the spares that it uses and lists them, and the spare and scan-shift
-checks read that list (``USED_SPARES``) and take those cells as logic.
+A patch keeps the names of the spares that it uses and lists them. The spare, floorplan and
+scan-shift checks read that list (``USED_SPARES``) and take those cells as logic: a used flop must
+be on a chain, with its scan enable from ``scan_en``, like any other register.
 The groups are fixed (``FIRM``) once legalized, and the gates, the tie cells and the tie nets are
 marked dont-touch, so no repair resizes, buffers or moves them. The flops are not marked, because
 a dont-touch flop stops the clock tree builder; they have no timing path, so no repair touches
@@ -690,10 +691,19 @@ the port into a free branch behind delay buffers and the gated branches of ``u_r
 one branch to another sees the capture clock late unless the branches run from late to early. The
 branch with the latest mean clock arrival therefore comes first, and inside a branch the order is
 the one of the pixel chains. No chain ends on a register that also drives a port, because the
-chain's ``scan_out`` would then share that register's output with a port path. The spare flops are
-on no clock net and no chain (see *Spare cells*). Release 1.2.1 clocks two of them as the echo's
-synchroniser (see *Update handshake*) and leaves their scan inputs tied, so those two registers are
-on no chain.
+chain's ``scan_out`` would then share that register's output with a port path. An unused spare
+flop is on no clock net and no chain (see *Spare cells*).
+
+The update change clocks two spare flops as the echo's synchroniser (see *Update handshake*), and
+its patch stitches both into a pixel chain, so that every functional register is on a chain. They
+go between two chained registers of their own leaf clock net, at the hop that adds the least wire:
+the earlier register's ``QN`` feeds the first echo flop's ``SI``, the first's ``QN`` the second's
+``SI``, and the second's ``QN`` the later register's ``SI``. Their ``SE`` pins join the later
+register's scan enable. The chain still inverts at every register, and its length grows by two,
+which keeps the polarity of its output. The first stage is never the last register of the chain.
+In release 1.2.2 they sit in chain 1 between ``u_config.err_tlast`` and ``u_config.snapshot[2]``,
+which makes chain 1 1,116 registers long, and the patch writes the chain report of the patched
+netlist.
 
 The scan pins are placed on the south edge on M5. Chain 0's pins stand under the west strip, at
 x 14.17 um, and chains 1 to 7 follow evenly from the lanes' west edge to the east, moved clear of

@@ -3,9 +3,10 @@
 # The change adds the echo of the ring's synchronised acknowledge (two flops) and gates the pixel
 # reset of the shadow registers with it (two gates), as in the patched dpr_config:
 #   shadow_reset = rst & ~(acknowledge | echo)
-# The gate that drives the shadow clock gate's enable takes shadow_reset in place of rst. All six
-# cells come from one spare group. No cell is added, removed, moved or resized, and only the nets
-# that the change touches are routed again, with every other wire held (eco_route.tcl).
+# The gate that drives the shadow clock gate's enable takes shadow_reset in place of rst. The two
+# flops are stitched into a pixel chain, so the block stays fully scanned. All six cells come from
+# one spare group. No cell is added, removed, moved or resized, and only the nets that the change
+# touches are routed again, with every other wire held (eco_route.tcl).
 foreach {name default} {BUILD build/ordos_dpr FLOW_HOME /opt/orfs/flow THREADS 8} {
   if {![info exists ::env($name)]} {
     set ::env($name) $default
@@ -215,6 +216,79 @@ connect $reset_gate B $keep
 connect $reset_gate Y $shadow_reset
 connect $enable_gate [[$reset_pin getMTerm] getName] $shadow_reset
 
+# scan
+# Both echo flops join a pixel chain between two registers of their own leaf clock net, so that the
+# new hops see almost no clock skew. The earlier register's QN feeds the first echo flop's SI, the
+# first's QN the second's SI, and the second's QN the later register's SI: the chain still inverts
+# at every register and grows by two, which keeps its output's polarity. The first stage is never
+# the chain's last register, since the later one follows it. Both scan enables join the later
+# register's, which comes from scan_en through buffers. The hop chosen adds the least wire
+# (Manhattan distance between the cells).
+proc driver_or_null {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+proc from_scan_enable {net} {
+  set port [[[ord::get_db_block] findBTerm scan_en] getNet]
+  while {$net ne "NULL" && $net ne $port} {
+    set source [driver_or_null $net]
+    if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return [expr {$net ne "NULL"}]
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set hop ""
+foreach clock_pin [$clock_net getITerms] {
+  set later [$clock_pin getInst]
+  if {[[$clock_pin getMTerm] getName] ne "CLK" || ![string match SDFH* [[$later getMaster] getName]] ||
+      [spare_plan::is_spare $later]} {
+    continue
+  }
+  set scan_net [[pin $later SI] getNet]
+  set enable_net [[pin $later SE] getNet]
+  if {$scan_net eq "NULL" || ![from_scan_enable $enable_net]} {
+    continue
+  }
+  set source [driver_or_null $scan_net]
+  if {$source eq "NULL" || [[$source getMTerm] getName] ne "QN"} {
+    continue
+  }
+  set earlier [$source getInst]
+  if {![string match SDFH* [[$earlier getMaster] getName]] || [[pin $earlier CLK] getNet] ne $clock_net} {
+    continue
+  }
+  set added [expr {[distance $earlier $echo_first] + [distance $echo_second $later] - [distance $earlier $later]}]
+  if {$hop eq "" || $added < [lindex $hop 0]} {
+    set hop [list $added $earlier $later $scan_net $enable_net]
+  }
+}
+if {$hop eq ""} {
+  fail "no chain hop between two registers on [$clock_net getName] with the later one's SE from scan_en"
+}
+lassign $hop added earlier later scan_net enable_net
+puts "ECO: echo flops stitched between [$earlier getName] and [$later getName] on [$scan_net getName],\
+  [format %.1f [ord::dbu_to_microns $added]] um more hop, scan enable [$enable_net getName]"
+touch $scan_net
+connect $echo_first SI $scan_net
+connect $echo_first SE $enable_net
+connect $echo_second SI $echo_first_n
+connect $echo_second SE $enable_net
+connect $later SI $echo_n
+
 foreach object $kept {
   $object setDoNotTouch 1
 }
@@ -227,6 +301,53 @@ foreach inst $cells {
   }
 }
 puts "ECO: [dict size $touched] nets touched"
+
+# chain report of the patched netlist, in the tree stage's format, traced from each scan_in through
+# the SI pins and the buffers, delay cells and inverters on the way
+source $flow_scripts/scan_trace.tcl
+proc scan_inputs {net} {
+  set found {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set inst [$pin getInst]
+    set cell [[$inst getMaster] getName]
+    if {[is_register $inst] && [[$pin getMTerm] getName] eq "SI"} {
+      lappend found $pin
+    } elseif {[regexp {^(BUF|HB|INV)} $cell]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_inputs $output]
+      }
+    }
+  }
+  return $found
+}
+set report [open $patch/scan_chains.rpt w]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set order {}
+  while 1 {
+    set inputs [scan_inputs $net]
+    if {![llength $inputs]} {
+      break
+    }
+    if {[llength $inputs] > 1 || [llength $order] > 100000} {
+      fail "chain $chain forks or does not end after [llength $order] registers"
+    }
+    lappend order [[lindex $inputs 0] getInst]
+    set net [[[lindex $inputs 0] getInst] findITerm QN]
+    set net [$net getNet]
+  }
+  if {![llength $order]} {
+    fail "chain $chain has no register"
+  }
+  puts $report [format "chain %d  %-8s  %5d registers  first %s  last %s" $chain \
+    [clock_source [lindex $order 0]] [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+close $report
+puts [exec cat $patch/scan_chains.rpt]
 
 # incremental route, as in the timing ECO stage
 proc write_list {file_name names} {

@@ -111,6 +111,18 @@ for group in $groups; do
           env DESIGN_FILE=$work/spare_check_reach.odb $openroad scripts/spare_check.tcl
       fi
       ;;
+    used_spares)
+      # The patched database with its used spare flops off the chain again must fail both checks.
+      if derive used_spare_unchained $cases/used_spare_unchained/unstitch.tcl "$build/eco/final.odb"; then
+        expect_failure scan_shift_used_spare_unchained "SCAN SHIFT FAIL: used spare flop .* is on no chain" \
+          env DESIGN_FILE=$work/used_spare_unchained.odb WORK_DIR=$work/used_spare_unchained \
+          USED_SPARES=$build/eco/cells.txt SCAN_REPORT=$build/eco/scan_chains.rpt \
+          $openroad scripts/scan_shift/scan_shift.tcl
+        expect_failure floorplan_used_spare_unchained "FAIL 2 used spare flops are in no chain" \
+          env CHECK_DB=$work/used_spare_unchained.odb USED_SPARES=$build/eco/cells.txt \
+          $openroad flow/scripts/check_floorplan.tcl
+      fi
+      ;;
     gds_repeat)
       if derive gds_repeat_stamped $cases/gds_repeat_stamped/stamped_copy.tcl "$build/final.odb"; then
         expect_failure gds_repeat_stamped "gds_repeat FAIL: write 1 differs" \

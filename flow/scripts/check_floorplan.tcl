@@ -1,4 +1,4 @@
-# Floorplan and scan targets, held on a placed database (CHECK_DB)
+# Floorplan and scan targets, held on a placed, clock-tree or routed database (CHECK_DB)
 
 source [file join [file dirname [info script]] scan_trace.tcl]
 source [file join [file dirname [info script]] spare_plan.tcl]
@@ -10,6 +10,28 @@ proc fail {message} {
   global failures
   incr failures
   puts "FAIL $message"
+}
+
+# spares that a metal-only change has connected
+# USED_SPARES names them, one a line. They are logic: a used flop must be on a chain with its scan
+# enable from scan_en like any other register, and the spare rules hold only the unused cells.
+set used [dict create]
+if {[info exists ::env(USED_SPARES)]} {
+  set channel [open $::env(USED_SPARES)]
+  foreach name [split [string trim [read $channel]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![spare_plan::is_spare $inst]} {
+      puts "FAIL $name in $::env(USED_SPARES) is no spare cell"
+      exit 1
+    }
+    dict set used $name 1
+  }
+  close $channel
+  puts "Spare cells used by a metal-only change: [dict size $used]"
+}
+
+proc is_unused_spare {inst} {
+  return [expr {[spare_plan::is_spare $inst] && ![dict exists $::used [$inst getName]]}]
 }
 
 proc um {dbu} {
@@ -235,6 +257,7 @@ if {$in_bands} {
 # lane density
 # The lanes' partial blockage marks their strip, which must be less dense than the rest of the
 # core. Cell area counts where a cell's centre lies, and macros, their keep-outs and bands aside.
+# Filler cells, which a routed database has, do not count.
 set lanes NULL
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
@@ -248,7 +271,7 @@ if {$lanes eq "NULL"} {
   set lanes_cells 0.0
   set other_cells 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [string match FILLER* [[$inst getMaster] getName]]} {
       continue
     }
     lassign [box_of [$inst getBBox]] lx ly ux uy
@@ -359,7 +382,8 @@ foreach layer {M8 M9} {
 
 # scan chains
 # Each chain runs from scan_in[i] through the SI pins to scan_out[i], through buffers and
-# inverters that repair may have added. A spare cell on any pin of those nets is reported apart.
+# inverters that repair may have added. An unused spare cell on any pin of those nets is reported
+# apart.
 proc reachable {net} {
   set found {}
   set visited {}
@@ -380,7 +404,7 @@ proc reachable {net} {
       }
       set inst [$iterm getInst]
       set cell [[$inst getMaster] getName]
-      if {[spare_plan::is_spare $inst]} {
+      if {[is_unused_spare $inst]} {
         lappend found [list spare $inst]
       }
       if {[is_register $inst] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -400,7 +424,7 @@ proc reachable {net} {
 set registers {}
 set spares {}
 foreach inst [$block getInsts] {
-  if {[spare_plan::is_spare $inst]} {
+  if {[is_unused_spare $inst]} {
     lappend spares $inst
   } elseif {[is_register $inst]} {
     lappend registers $inst
@@ -481,14 +505,22 @@ if {$ring_chains != 1} {
   fail "$ring_chains chains for the ring domain, not 1"
 }
 set unchained {}
+set unchained_spares {}
 foreach register $registers {
   if {![dict exists $stitched [$register getName]]} {
-    lappend unchained [$register getName]
+    if {[dict exists $used [$register getName]]} {
+      lappend unchained_spares [$register getName]
+    } else {
+      lappend unchained [$register getName]
+    }
   }
 }
 if {[llength $unchained]} {
   fail "[llength $unchained] registers without the $spare_plan::prefix prefix are in no chain\
     (first [lindex $unchained 0])"
+}
+if {[llength $unchained_spares]} {
+  fail "[llength $unchained_spares] used spare flops are in no chain (first [lindex $unchained_spares 0])"
 }
 
 # Every scan enable reaches scan_en through buffers alone.

@@ -58,19 +58,43 @@ if {[dict size $lengths] != 8} {
 }
 
 # netlist
-# Spare cells are counted apart by their prefix. Every other scan flop must be in a chain.
+# Unused spare cells are counted apart by their prefix. Every other scan flop must be in a chain.
 file mkdir $work
 read_db $design
 set block [ord::get_db_block]
 source [file join $here .. .. flow scripts scan_trace.tcl]
 source [file join $here .. .. flow scripts spare_plan.tcl]
+
+# spares that a metal-only change has connected
+# USED_SPARES names them, one a line. They are logic: a used flop is a scan flop like any other and
+# must be in a chain.
+set used [dict create]
+if {[info exists ::env(USED_SPARES)]} {
+  set channel [open $::env(USED_SPARES)]
+  foreach name [split [string trim [read $channel]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![spare_plan::is_spare $inst]} {
+      fail "$name in $::env(USED_SPARES) is no spare cell of $design"
+    }
+    dict set used $name 1
+  }
+  close $channel
+  puts "[dict size $used] spare cells used by a metal-only change"
+}
+
 set scan_flops 0
+set used_flops {}
 set spares {}
 set spare_flops 0
 set spare_ties 0
 foreach inst [$block getInsts] {
   set cell [[$inst getMaster] getName]
-  if {[spare_plan::is_spare $inst]} {
+  if {[dict exists $used [$inst getName]]} {
+    if {[string match SDFH* $cell]} {
+      incr scan_flops
+      lappend used_flops $inst
+    }
+  } elseif {[spare_plan::is_spare $inst]} {
     lappend spares $inst
     if {[is_register $inst]} {
       incr spare_flops
@@ -82,12 +106,10 @@ foreach inst [$block getInsts] {
   }
 }
 set listed [tcl::mathop::+ {*}[dict values $lengths]]
-puts "design $design, $scan_flops scan flops, $listed in the chains of $report"
-puts "spare cells: $spare_flops flops, [expr {[llength $spares] - $spare_flops - $spare_ties}] gates,\
+puts "design $design, $scan_flops scan flops, [llength $used_flops] of them used spares, $listed in the\
+  chains of $report"
+puts "unused spare cells: $spare_flops flops, [expr {[llength $spares] - $spare_flops - $spare_ties}] gates,\
   $spare_ties tie cells"
-if {$scan_flops != $listed} {
-  fail "$design has $scan_flops scan flops without the $spare_plan::prefix prefix and the chains list $listed"
-}
 
 # spare cells
 # Every spare input is on a tie-low net and every spare output but the tie cell's is open, so no
@@ -131,32 +153,31 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set scan_nets [reached_nets $block $scan_ports scan]
 set clock_nets [reached_nets $block {clk ring_clk} clock]
 
-# spares that a metal-only change has connected
-# USED_SPARES names them, one a line. They are left out of the rules above, and a used flop must
-# still be off the chains, with its scan input tied low.
-set used [dict create]
-if {[info exists ::env(USED_SPARES)]} {
-  set channel [open $::env(USED_SPARES)]
-  foreach name [split [string trim [read $channel]] \n] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![spare_plan::is_spare $inst]} {
-      fail "$name in $::env(USED_SPARES) is no spare cell of $design"
+# Every used spare flop takes its scan input from a chain and its scan enable from scan_en.
+proc from_scan_enable {block net} {
+  set port [[$block findBTerm scan_en] getNet]
+  while {$net ne "NULL" && $net ne $port} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
     }
-    dict set used $name 1
-    if {[is_register $inst]} {
-      set driver [driver_of [[$inst findITerm SI] getNet]]
-      if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-        fail "used spare flop $name has its scan input off the tie cell"
-      }
-    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  close $channel
-  puts "[dict size $used] spare cells used by a metal-only change"
+  return [expr {$net ne "NULL"}]
+}
+foreach inst $used_flops {
+  set net [[$inst findITerm SI] getNet]
+  if {$net eq "NULL" || ![dict exists $scan_nets [$net getName]]} {
+    fail "used spare flop [$inst getName] is on no chain"
+  }
+  if {![from_scan_enable $block [[$inst findITerm SE] getNet]]} {
+    fail "used spare flop [$inst getName] has its scan enable off scan_en"
+  }
+}
+if {$scan_flops != $listed} {
+  fail "$design has $scan_flops scan flops that are no unused spare, and the chains of $report list $listed"
 }
 foreach inst $spares {
-  if {[dict exists $used [$inst getName]]} {
-    continue
-  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"

@@ -7,9 +7,9 @@ with its own pixel clock, register ring, resets and eight scan chains, and the t
 nothing inside. The ports and their behaviour are in *Ordos-DPR interface*, and the block's own
 layout is in *Ordos-DPR specification*, section *Physical design*.
 
-Measured figures come from run 20, the release 1.2.2 run (run record *Full scan*), or from run 19,
-the release 1.2.1 run (run record *Update*), where the text says so. Its base is release 1.2's layout (run 17, run record *Spares*), rebuilt to the same GDS, and
-figures of the base that the change leaves alone are run 17's.
+Measured figures come from run 20, the release 1.2.2 run (run record *Full scan*), where the text
+says so. Its base is release 1.2's layout (run 17, run record *Spares*), rebuilt to the same GDS,
+and figures of the base that the change leaves alone are run 17's.
 Figures marked run 7 come from an earlier routed run of the same floorplan (run record *First whole
 pass and the clock leaves*), built in ``build/prelim``, a build folder other than the release's, and
 without the ECO stage. Pin and strap positions, chain lengths and latency do not differ between the
@@ -227,7 +227,8 @@ A later change is made on release 1.2's layout as a patch, and the base layers s
 3. Only the nets that the patch touched, and those with a wire over the used cells, are routed,
    with every other net held.
 4. A spare that a patch uses keeps its name. The patch lists it, and the project's checks take it
-   as logic from that list, while they still hold every unused spare tied and open.
+   as logic from that list: a used flop must be on a scan chain like any other register, and every
+   unused spare must still be tied and open.
 
 The update change is such a patch. It keeps an update across a pixel reset (*Ordos-DPR
 specification*, section *Update handshake*) with two flops, two inverters, a NAND2 and a NOR2 of
@@ -323,33 +324,33 @@ comes from a simulation without cell delays, so glitch power is left out. The IR
 Hand-off
 ========
 
-``make update_handoff`` builds the hand-off views of release 1.2.1 from the patched database into
+``make update_handoff`` builds the hand-off views of release 1.2.2 from the patched database into
 ``build/ordos_dpr/eco/handoff/``, and ``make handoff`` those of the base into
-``build/ordos_dpr/handoff/``. None of them is committed. The release copies come from run 19, where
+``build/ordos_dpr/handoff/``. None of them is committed. The release copies come from run 20, where
 their constraints carry the change's own bound on the echo's crossing.
 
 ===============================  ==================================================================  ============
 File                             Contents                                                            Made by
 ===============================  ==================================================================  ============
-``ordos_dpr.gds``                Layout of the final stage, SRAMs as empty cells                     run 19
-``ordos_dpr.lef``                Abstract: outline, signal pins on their edges and layers, VDD and   run 19
+``ordos_dpr.gds``                Layout of the final stage, SRAMs as empty cells                     run 20
+``ordos_dpr.lef``                Abstract: outline, signal pins on their edges and layers, VDD and   run 20
                                  VSS pins on the M8 and M9 straps, obstructions
-``ordos_dpr_SS.lib``             Timing model at SS, functional mode, both clocks                    run 19
-``ordos_dpr_FF.lib``             Timing model at FF, functional mode, both clocks                    run 19
-``ordos_dpr.v``                  Routed netlist without fill and taps                                run 19
-``ordos_dpr_pg.v``               Routed netlist with supply ports, for LVS                           run 19
-``ordos_dpr_SS.spef``            Extracted parasitics, SS                                            run 19
-``ordos_dpr_TT.spef``            Extracted parasitics, TT                                            run 19
-``ordos_dpr_FF.spef``            Extracted parasitics, FF                                            run 19
-``ordos_dpr_func.sdc``           Functional constraints for integration, port delays as numbers      run 19
-``ordos_dpr_shift.sdc``          Scan shift constraints for integration                              run 19
-``power/load_power.rpt``         Power at full load, SS: standard cells, clock tree, leakage, SRAMs  run 19
-``power/load.vcd.gz``            Activity of the full-load window                                    run 19
-``power/idle_power.rpt``         Power at idle, SS, split the same way                               run 19
-``power/idle.vcd.gz``            Activity of the idle window                                         run 19
-``readback.log``                 A fresh session that loads the LEF and both Liberty models and      run 19
+``ordos_dpr_SS.lib``             Timing model at SS, functional mode, both clocks                    run 20
+``ordos_dpr_FF.lib``             Timing model at FF, functional mode, both clocks                    run 20
+``ordos_dpr.v``                  Routed netlist without fill and taps                                run 20
+``ordos_dpr_pg.v``               Routed netlist with supply ports, for LVS                           run 20
+``ordos_dpr_SS.spef``            Extracted parasitics, SS                                            run 20
+``ordos_dpr_TT.spef``            Extracted parasitics, TT                                            run 20
+``ordos_dpr_FF.spef``            Extracted parasitics, FF                                            run 20
+``ordos_dpr_func.sdc``           Functional constraints for integration, port delays as numbers      run 20
+``ordos_dpr_shift.sdc``          Scan shift constraints for integration                              run 20
+``power/load_power.rpt``         Power at full load, SS: standard cells, clock tree, leakage, SRAMs  run 20
+``power/load.vcd.gz``            Activity of the full-load window                                    run 20
+``power/idle_power.rpt``         Power at idle, SS, split the same way                               run 20
+``power/idle.vcd.gz``            Activity of the idle window                                         run 20
+``readback.log``                 A fresh session that loads the LEF and both Liberty models and      run 20
                                  links a wrapper with two instances
-``MANIFEST.txt``                 Size and SHA-256 of every file above                                run 19
+``MANIFEST.txt``                 Size and SHA-256 of every file above                                run 20
 ===============================  ==================================================================  ============
 
 The kit has one set of extraction rules, which serves every corner (run 7's sign-off reads

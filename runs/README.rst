@@ -229,3 +229,14 @@ standard-cell area without macros. A dash means the stage did not reach that fig
      - 0
      - 0 (sign-off)
      - `Update <09_update.rst>`_
+   * - 20
+     - 14
+     - clean ``make final`` of 7f3af91 (release 1.2's GDS again), release 1.2.1's patch again, then ``make signoff`` with the update change's flops stitched into chain 1 (release 1.2.2)
+     - 48,157
+     - 7,370
+     - +23.2 (sign-off)
+     - 0
+     - +5.7 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - `Full scan <11_scan.rst>`_

@@ -545,8 +545,8 @@ if {$loose} {
 }
 
 # spare cells
-# Every input of a spare is on a net driven by a tie-low cell and every output but the tie cell's
-# is open, so its flops stay off the chains, the clock nets and scan_en.
+# Every input of an unused spare is on a net driven by a tie-low cell and every output but the tie
+# cell's is open, so its flops stay off the chains, the clock nets and scan_en.
 set clock_nets {}
 set queue {}
 foreach port {clk ring_clk} {

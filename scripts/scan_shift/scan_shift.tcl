@@ -112,8 +112,8 @@ puts "unused spare cells: $spare_flops flops, [expr {[llength $spares] - $spare_
   $spare_ties tie cells"
 
 # spare cells
-# Every spare input is on a tie-low net and every spare output but the tie cell's is open, so no
-# spare is on a chain or a clock net.
+# Every input of an unused spare is on a tie-low net and every output but the tie cell's is open,
+# so no unused spare is on a chain or a clock net.
 proc reached_nets {block ports kind} {
   set reached [dict create]
   set queue {}

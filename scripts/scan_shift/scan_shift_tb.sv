@@ -15,8 +15,8 @@ module scan_shift_tb;
   wire [CHAINS-1:0] scan_out;
 
   // Functional inputs stay low. With scan_en high every chained flop takes SI, so reset is not
-  // needed. Spare flops have CLK, SE, SI and D tied low, keep their random start value and drive
-  // nothing.
+  // needed. Unused spare flops have CLK, SE, SI and D tied low, keep their random start value and
+  // drive nothing. A spare flop that a patch uses is chained like any other.
   ordos_dpr dut (
     .clk         (clk),
     .rst_n       (1'b0),

@@ -93,8 +93,13 @@ Run 20
    SIGNOFF PASS ordos_dpr_update: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 The clone has no locked copies beside it, so the lock check had nothing to compare there. The
-sign-off of the same patched database from the repository, with ``--record`` for the new figures,
-compared the lock too (see below). The patched GDS has the SHA-256
+sign-off of the same patched database from the repository, with the configuration of a6a4e24 and ``--record``,
+passed the lock check too and wrote the new figures into ``runs/signoff.csv`` (setup, hold, power,
+timed endpoints and wire length moved)::
+
+   SIGNOFF PASS ordos_dpr_update: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The patched GDS has the SHA-256
 ``9bdfebb7aa8cad635ec68241fa2eac07bb1b3b543ba3834ae60b02d489163dc0``, the same as the trial's.
 
 The frozen check found no change to the placement, the base layers, pins, pin order, outline, ports

@@ -29,11 +29,11 @@ ordos_dpr_update,core_area_um2,28993.9
 ordos_dpr_update,die_area_um2,30546.6
 ordos_dpr_update,excepted_endpoints,2034
 ordos_dpr_update,exceptions,21
-ordos_dpr_update,hold_slack_ns,0.006241
+ordos_dpr_update,hold_slack_ns,0.005741
 ordos_dpr_update,max_delays_ns,10.943
 ordos_dpr_update,period_ns,0.943
-ordos_dpr_update,power_mw,63.4876
-ordos_dpr_update,setup_slack_ns,0.023658
+ordos_dpr_update,power_mw,63.4881
+ordos_dpr_update,setup_slack_ns,0.023217
 ordos_dpr_update,synth_cells,47403
-ordos_dpr_update,timed_endpoints,43211
-ordos_dpr_update,wire_length_um,265938
+ordos_dpr_update,timed_endpoints,43217
+ordos_dpr_update,wire_length_um,265979
